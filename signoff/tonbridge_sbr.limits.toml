@@ -84,3 +84,8 @@ max = 15
 [[goal]]
 figure = "macro_area_um2"
 min = 1170.0
+
+# outline at RTL freeze: 80.46 x 160.92 um, height twice the width, 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 12948.0
