@@ -46,14 +46,17 @@ module sbr_gradient_chain #(
 
   logic [3:0]  rotation;
   logic [1:0]  started;
-  logic [1:0]  passing;
   logic        passing_up;
   logic        passing_down;
   logic        zero_if_up;
   logic        zero_if_down;
   logic        zero_if_none;
-  logic [15:1] ones_below;
-  logic [15:1] zeros_below;
+
+  // kept apart so that synthesis, which takes the west pins as early as registers,
+  // leaves the late gradient select in the last two gates
+  (* keep *) logic [1:0]  passing;
+  (* keep *) logic [15:1] ones_below;
+  (* keep *) logic [15:1] zeros_below;
   logic [15:1] toggle;
   logic [15:0] sum_next;
   logic        zero_next;
@@ -203,9 +206,11 @@ module sbr_gradient_chain #(
     end
   end
 
-  // index and total of the next cycle, so the total hold can select them a cycle ahead
-  assign next_index = ends_next[0] ? 5'd0 : learned_index_next;
-  assign next_index_known = ends_next[0] || learned_known_next;
+  // index and total for the select a cycle ahead; the learned index is taken as
+  // registered, a cycle late, because decoding the west hop in the same cycle drove
+  // the whole select from the west pins
+  assign next_index = ends_next[0] ? 5'd0 : learned_index;
+  assign next_index_known = ends_next[0] || learned_known;
 
   // an east end that is not the west end adds the west word to its total, which is too
   // late to decode ahead, so that total is marked late and decoded in its own cycle
