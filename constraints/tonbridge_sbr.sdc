@@ -28,15 +28,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 if {$mode eq "func"} {
     # functional mode holds scan shift off
     set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-    # shift mode holds every scan flop and clock gate in shift
-    set_case_analysis 1 [get_ports scan_en]
 }
 if {$mode eq "flow"} {
-    # both sign-off modes hold scan_en constant; the flow leaves it free only so that the
-    # shift paths into SI get hold repair, and gives its own transitions a shift period
+    # scan_en changes only between clock edges at least 11 functional periods apart, as in
+    # the shift mode, which times it as an ordinary input; the flow leaves it free so that
+    # the shift paths get hold repair, and the scan shift simulation asserts the spacing
     set_multicycle_path -setup 11 -from [get_ports scan_en]
-    # and keeps their hold check at the launch edge
     set_multicycle_path -hold 10 -from [get_ports scan_en]
 }
 

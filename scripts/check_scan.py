@@ -13,6 +13,8 @@ BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+FUNCTIONAL_PERIOD_PS = 888
+MULTICYCLE = 11
 
 
 class CheckError(Exception):
@@ -231,7 +233,7 @@ module scan_shift_tb;
 
   // scan shift at 100 MHz; every functional input is unknown, since the shift must not depend on it
   initial clk_core = 1'b0;
-  always #5 clk_core = ~clk_core;
+  always #{half_period} clk_core = ~clk_core;
 
   localparam integer CHAINS = {chains};
   localparam integer CYCLES = {cycles};
@@ -244,6 +246,40 @@ module scan_shift_tb;
   integer edge_number;
   integer chain;
   reg expected;
+
+  // the flow's multicycle of 11 on scan_en holds only while the first edge after each
+  // change of scan_en comes at least 11 functional periods after the edge before it
+  realtime last_rise;
+  realtime rise_before_change;
+  reg enable_changed;
+  integer enable_changes;
+  integer spacing_errors;
+
+  initial begin
+    last_rise = -1.0e6;
+    enable_changed = 1'b0;
+    enable_changes = 0;
+    spacing_errors = 0;
+  end
+
+  always @(scan_en) begin
+    if ($realtime > 0) begin
+      enable_changed = 1'b1;
+      rise_before_change = last_rise;
+      enable_changes = enable_changes + 1;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (enable_changed) begin
+      if ($realtime - rise_before_change < {spacing_ns}) begin
+        spacing_errors = spacing_errors + 1;
+        $display("scan_en spacing: edges %0.3f ns apart around a change of scan_en", $realtime - rise_before_change);
+      end
+      enable_changed = 1'b0;
+    end
+    last_rise = $realtime;
+  end
 
   initial begin
 {settings}
@@ -261,7 +297,7 @@ module scan_shift_tb;
   always @(negedge clk_core) begin
     edge_number = edge_number + 1;
     for (chain = 0; chain < CHAINS; chain = chain + 1) begin
-      if (edge_number >= length[chain]) begin
+      if (edge_number >= length[chain] && edge_number <= CYCLES) begin
         expected = pattern[chain][edge_number - length[chain]] ^ inverted[chain];
         checked[chain] = checked[chain] + 1;
         if (scan_out[chain] !== expected) begin
@@ -277,6 +313,15 @@ module scan_shift_tb;
       for (chain = 0; chain < CHAINS; chain = chain + 1)
         $display("chain %0d: length %0d, %0d bits checked, %0d wrong", chain, length[chain], checked[chain], wrong[chain]);
       $display("shift done");
+    end
+
+    // one capture edge and two more shift edges, for the spacing of the enable
+    if (edge_number == CYCLES)
+      scan_en = 1'b0;
+    if (edge_number == CYCLES + 1)
+      scan_en = 1'b1;
+    if (edge_number == CYCLES + 3) begin
+      $display("scan_en: %0d changes, %0d spacing errors", enable_changes, spacing_errors);
       $finish;
     end
   end
@@ -285,7 +330,7 @@ endmodule
 """
 
 
-def testbench(path, ports, traced, extra, seed):
+def testbench(path, ports, traced, extra, seed, period_ps):
     generator = random.Random(seed)
     cycles = max(len(order) for order, _, _ in traced) + extra
     widths = {}
@@ -313,7 +358,8 @@ def testbench(path, ports, traced, extra, seed):
     with open(path, "w") as handle:
         handle.write(BENCH.format(declarations="\n".join(declarations), connections=",\n".join(connections),
                                   chains=len(traced), cycles=cycles, patterns="\n".join(patterns),
-                                  settings="\n".join(settings)))
+                                  settings="\n".join(settings), half_period=f"{period_ps / 2000:.3f}",
+                                  spacing_ns=f"{MULTICYCLE * FUNCTIONAL_PERIOD_PS / 1000:.3f}"))
     return cycles
 
 
@@ -354,6 +400,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--extra", type=int, default=96, help="cycles beyond the longest chain")
     parser.add_argument("--timeout", type=int, default=1200)
+    parser.add_argument("--period", type=int, default=10000, help="shift clock period in ps")
     arguments = parser.parse_args()
     os.chdir(ROOT)
     os.makedirs(arguments.build, exist_ok=True)
@@ -416,7 +463,7 @@ def main():
                    f"chains {' '.join(str(length) for length in lengths)}")
         if all(complete for _, _, complete in traced):
             bench = os.path.join(arguments.build, "scan_shift_tb.sv")
-            cycles = testbench(bench, ports, traced, arguments.extra, arguments.seed)
+            cycles = testbench(bench, ports, traced, arguments.extra, arguments.seed, arguments.period)
             status, output = simulate(arguments.build, netlist_path, models, bench, instances, arguments.timeout)
             results = re.findall(r"^chain (\d+): length (\d+), (\d+) bits checked, (\d+) wrong$", output, re.M)
             for line in re.findall(r"^wrong bit: .*$", output, re.M):
@@ -427,6 +474,14 @@ def main():
                 if int(wrong) or int(checked) != cycles - int(length) + 1:
                     failures.append(f"chain {chain}: {wrong} of {checked} bits wrong after {cycles} shift cycles")
             summary += f"; {cycles} shift cycles simulated, {sum(int(result[2]) for result in results)} bits checked"
+            enable = re.search(r"^scan_en: (\d+) changes, (\d+) spacing errors$", output, re.M)
+            if enable is None or int(enable.group(1)) != 2:
+                failures.append("the shift simulation did not report the capture edge's two changes of scan_en")
+            elif int(enable.group(2)):
+                failures.append(f"scan_en changed {enable.group(2)} times between edges under {MULTICYCLE} "
+                                f"functional periods apart, against the flow's multicycle")
+            else:
+                summary += f"; scan_en changed twice, each between edges {arguments.period} ps apart"
         else:
             summary += "; not simulated, since a chain is broken"
     except (CheckError, subprocess.CalledProcessError, subprocess.TimeoutExpired, OSError) as error:

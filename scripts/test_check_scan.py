@@ -15,6 +15,7 @@ CASES = {
     "gate_test_enable_low": r"FAIL 1 clock gates have SE off scan_en(.|\n)*FAIL chain \d+: [1-9]\d* of \d+ bits wrong",
     "stopped_clock": r"FAIL chain \d+: [1-9]\d* of \d+ bits wrong",
     "broken_chain": r"FAIL chain \d+: 0 scan inputs or outputs follow",
+    "fast_enable_change": r"FAIL scan_en changed 2 times between edges under 11 functional periods apart",
 }
 
 
@@ -71,6 +72,8 @@ def damage(case, text):
         return reconnect(text, r"ICG\w+", "SE", "1'b0", busiest_gate(text))
     if case == "stopped_clock":
         return reconnect(text, r"SDFH\w+", "CLK", "1'b0", middle)
+    if case == "fast_enable_change":
+        return text
     if case == "broken_chain":
         text = reconnect(text, r"SDFH\w+", "SI", "scan_link_open", middle)
         return text.replace(" wire ", " wire scan_link_open;\n wire ", 1)
@@ -83,8 +86,10 @@ def run(case, netlist):
     bad = os.path.join(BAD, f"scan_{case}.v")
     with open(bad, "w") as handle:
         handle.write(damage(case, text))
+    # the good netlist, shifted with a clock of 10 functional periods
+    period = ["--period", "8880"] if case == "fast_enable_change" else []
     result = subprocess.run([sys.executable, "scripts/check_scan.py", "--netlist", bad,
-                             "--build", os.path.join(BAD, f"scan_{case}")], capture_output=True, text=True)
+                             "--build", os.path.join(BAD, f"scan_{case}")] + period, capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
 
