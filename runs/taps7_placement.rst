@@ -73,8 +73,8 @@ tree.
 Diagnosis and next step
 -----------------------
 
-The placed timing meets the period with an ideal clock, inside the 5% target
-of the milestone. The margin of about 40 ps is smaller than the skew that the
+The placed timing meets the period with an ideal clock, within 5% of the
+period, as the trial netlist asked. The margin of about 40 ps is smaller than the skew that the
 tree will add. Registering the decoded update enable of the tap bank would take
 the mode-bit fan-out off the worst path, and is the first RTL change to make
 if the tree's skew uses up the margin.
