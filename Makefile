@@ -221,3 +221,6 @@ test-check-clock: cts
 
 own-checks:
 	$(MAKE) -k $(OWN_CHECKS)
+
+# hand-off views, pin order and the checks on them
+-include $(wildcard make/*.mk)

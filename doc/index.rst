@@ -11,4 +11,5 @@ hardened as an ASAP7 macro that the chip abuts 32 times per tributary.
    interface
    verification
    integration
+   pin_order
    design_review

@@ -1,0 +1,144 @@
+set failures {}
+proc fail {message} {
+    lappend ::failures $message
+}
+proc finish {summary} {
+    if {[llength $::failures]} {
+        foreach failure $::failures {
+            puts "FAIL $failure"
+        }
+        puts "check_pin_match: [llength $::failures] failures ($summary)"
+        exit 1
+    }
+    puts "check_pin_match: pass ($summary)"
+    exit 0
+}
+
+# inputs
+foreach variable {PIN_DB PIN_LEF} {
+    if {![info exists ::env($variable)] || ![file isfile $::env($variable)]} {
+        fail "pin match: $variable '[expr {[info exists ::env($variable)] ? $::env($variable) : ""}]' is not a file"
+    }
+}
+if {[llength $failures]} {
+    finish "no inputs"
+}
+read_db $::env(PIN_DB)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+read_lef $::env(PIN_LEF)
+set master [[ord::get_db] findMaster [$block getName]]
+if {$master eq "NULL"} {
+    fail "pin match: the LEF has no macro [$block getName]"
+    finish "no macro"
+}
+
+# shapes relative to the southwest corner, as sorted lists of layer and box
+proc shape {box {x 0} {y 0}} {
+    return [list [[$box getTechLayer] getName] \
+        [expr {[$box xMin] - $x}] [expr {[$box yMin] - $y}] [expr {[$box xMax] - $x}] [expr {[$box yMax] - $y}]]
+}
+proc um {value} {
+    return [format %.3f [expr {$value / double($::dbu)}]]
+}
+proc show {shapes} {
+    return [join [lmap item $shapes {
+        lassign $item layer x0 y0 x1 y1
+        format "%s (%s %s) (%s %s)" $layer [um $x0] [um $y0] [um $x1] [um $y1]
+    }] ", "]
+}
+set database_ports {}
+foreach bterm [$block getBTerms] {
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend shapes [shape $box [$die xMin] [$die yMin]]
+        }
+    }
+    dict set database_ports [$bterm getName] [list [$bterm getIoType] [$bterm getSigType] [lsort $shapes]]
+}
+set lef_ports {}
+foreach mterm [$master getMTerms] {
+    set shapes {}
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            lappend shapes [shape $box]
+        }
+    }
+    dict set lef_ports [$mterm getName] [list [$mterm getIoType] [$mterm getSigType] [lsort $shapes]]
+}
+
+# outline and ports of the LEF against the database
+if {[$master getWidth] != [$die dx] || [$master getHeight] != [$die dy]} {
+    fail "pin match: the LEF gives [um [$master getWidth]] x [um [$master getHeight]] um, the die is [um [$die dx]] x [um [$die dy]]"
+}
+dict for {name port} $database_ports {
+    if {![dict exists $lef_ports $name]} {
+        fail "pin match: port $name is missing from the LEF"
+        continue
+    }
+    lassign $port direction use shapes
+    lassign [dict get $lef_ports $name] lef_direction lef_use lef_shapes
+    if {$lef_direction ne $direction || $lef_use ne $use} {
+        fail "pin match: $name is $lef_direction $lef_use in the LEF, $direction $use in the database"
+    }
+    if {$lef_shapes ne $shapes} {
+        if {[llength $lef_shapes] > 3} {
+            fail "pin match: the [llength $lef_shapes] shapes of $name in the LEF differ from the [llength $shapes] in the database"
+        } else {
+            fail "pin match: $name is [show $lef_shapes] in the LEF, [show $shapes] in the database"
+        }
+    }
+}
+dict for {name port} $lef_ports {
+    if {![dict exists $database_ports $name]} {
+        fail "pin match: the LEF has a pin $name that is no port of the database"
+    }
+}
+
+# west and east partners on the LEF; an east pin must be the mirror image of its west partner
+# across the centre line, and of the opposite direction
+set width [$master getWidth]
+set opposite {INPUT OUTPUT OUTPUT INPUT}
+set pairs 0
+dict for {name port} $lef_ports {
+    if {[regexp {^east_} $name] && ![dict exists $lef_ports [regsub {^east_} $name west_]]} {
+        fail "pin match: $name has no west partner in the LEF"
+    }
+    if {![regexp {^west_} $name]} {
+        continue
+    }
+    set partner [regsub {^west_} $name east_]
+    if {![dict exists $lef_ports $partner]} {
+        fail "pin match: $name has no east partner in the LEF"
+        continue
+    }
+    lassign $port direction use shapes
+    lassign [dict get $lef_ports $partner] partner_direction partner_use partner_shapes
+    if {![llength $shapes]} {
+        fail "pin match: $name has no shape in the LEF"
+        continue
+    }
+    set mirrored [lsort [lmap item $shapes {
+        lassign $item layer x0 y0 x1 y1
+        list $layer [expr {$width - $x1}] $y0 [expr {$width - $x0}] $y1
+    }]]
+    if {$mirrored ne $partner_shapes} {
+        fail "pin match: $name and $partner differ on the LEF, [show $shapes] against [show $partner_shapes]"
+    }
+    foreach item $shapes {
+        if {[lindex $item 1] != 0} {
+            fail "pin match: $name does not touch the west edge in the LEF"
+        }
+    }
+    if {![dict exists $opposite $direction] || [dict get $opposite $direction] ne $partner_direction} {
+        fail "pin match: $name is $direction and $partner is $partner_direction in the LEF"
+    }
+    incr pairs
+}
+if {$pairs == 0} {
+    fail "pin match: the LEF has no west pin"
+}
+
+finish "[dict size $lef_ports] LEF pins against [dict size $database_ports] ports, $pairs west and east pairs"

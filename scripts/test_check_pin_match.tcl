@@ -1,0 +1,98 @@
+set good_lef $::env(PIN_LEF)
+set good_db $::env(PIN_DB)
+set bad_dir $::env(PIN_BAD_DIR)
+file mkdir $bad_dir
+read_db $good_db
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set moved east_ring_valid
+set dropped east_total_valid
+
+# text of one PIN block of the LEF, and the text around it
+proc pin_block {text name} {
+    set start [string first "\n  PIN $name\n" $text]
+    set end [string first "\n  END $name\n" $text]
+    if {$start < 0 || $end < 0} {
+        error "no PIN $name in $::good_lef"
+    }
+    set end [expr {$end + [string length "\n  END $name"]}]
+    return [list [string range $text 0 $start] [string range $text [expr {$start + 1}] $end] \
+        [string range $text [expr {$end + 1}] end]]
+}
+proc write_file {path text} {
+    set file [open $path w]
+    puts -nonewline $file $text
+    close $file
+}
+set file [open $good_lef]
+set lef [read $file]
+close $file
+
+# LEF with the east pin one track north of its west partner
+lassign [pin_block $lef $moved] before pin after
+if {![regexp {LAYER (\S+) ;} $pin -> layer]} {
+    error "no layer in PIN $moved"
+}
+set track [expr {[[$tech findLayer $layer] getPitch] / double($dbu)}]
+set lines {}
+foreach line [split $pin \n] {
+    if {[regexp {^(\s+RECT\s+)(\S+) (\S+) (\S+) (\S+) ;$} $line -> indent x0 y0 x1 y1]} {
+        set line [format "%s%s %.3f %s %.3f ;" $indent $x0 [expr {$y0 + $track}] $x1 [expr {$y1 + $track}]]
+    }
+    lappend lines $line
+}
+set shifted [join $lines \n]
+if {$shifted eq $pin} {
+    error "no RECT moved in PIN $moved"
+}
+write_file $bad_dir/moved_pin.lef "$before$shifted$after"
+
+# LEF without one east pin
+lassign [pin_block $lef $dropped] before pin after
+write_file $bad_dir/missing_pin.lef "$before[string trimleft $after \n]"
+
+# LEF with a pin that the database lacks
+lassign [pin_block $lef scan_en] before pin after
+write_file $bad_dir/extra_pin.lef "$before$pin\n[string map {scan_en scan_spare} $pin]$after"
+
+# database with the east pin one track north, against the good LEF
+set bterm [$block findBTerm $moved]
+set bpin [lindex [$bterm getBPins] 0]
+set box [lindex [$bpin getBoxes] 0]
+set step [[$box getTechLayer] getPitch]
+set shape [list [$box getTechLayer] [$box xMin] [expr {[$box yMin] + $step}] [$box xMax] [expr {[$box yMax] + $step}]]
+odb::dbBPin_destroy $bpin
+set bpin [odb::dbBPin_create $bterm]
+odb::dbBox_create $bpin {*}$shape
+$bpin setPlacementStatus FIRM
+write_db $bad_dir/moved_pin.odb
+
+# each case must fail with the expected message
+set cases [list \
+    moved_lef_pin [list check $good_db $bad_dir/moved_pin.lef "west_ring_valid and east_ring_valid differ on the LEF"] \
+    missing_lef_pin [list check $good_db $bad_dir/missing_pin.lef "port $dropped is missing from the LEF"] \
+    extra_lef_pin [list check $good_db $bad_dir/extra_pin.lef "the LEF has a pin scan_spare that is no port"] \
+    missing_lef [list check $good_db $bad_dir/absent.lef "PIN_LEF '.*' is not a file"] \
+    moved_database_pin [list check $bad_dir/moved_pin.odb $good_lef "$moved is M. .* in the LEF, M. .* in the database"] \
+    moved_database_pin_order [list order $bad_dir/moved_pin.odb "" "$moved differs from west_ring_valid in along"]]
+set failures 0
+dict for {case entry} $cases {
+    lassign $entry kind database lef expected
+    set ::env(PIN_DB) $database
+    set ::env(PIN_LEF) $lef
+    set ::env(PIN_ORDER) $bad_dir/pin_order.rst
+    set script [dict get {check scripts/check_pin_match.tcl order scripts/write_pin_order.tcl} $kind]
+    set status [catch {exec openroad -no_init -threads 4 -exit $script 2>@1} output]
+    if {$status && [regexp $expected $output]} {
+        puts "$case: fails as it must"
+    } else {
+        puts "$case: did not fail with '$expected'"
+        puts $output
+        incr failures
+    }
+}
+puts "[expr {[dict size $cases] - $failures}] passed, $failures failed"
+if {$failures} {
+    exit 1
+}
