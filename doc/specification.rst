@@ -232,7 +232,7 @@ Modes
      - 10 ns
    * - ``scan_en``
      - 0 by case analysis
-     - 1 by case analysis
+     - timed as an input, 55% of the period
    * - uncertainty
      - 27 ps setup, 8 ps hold
      - 27 ps setup, 8 ps hold
@@ -449,6 +449,15 @@ global placement a second script stitches the eight chains by location, from
 on the test enable of every clock gate. ``SDFH`` has only a QN output, so the
 data inverts along each chain. The scan ports stand in the RTL with
 ``scan_out`` tied low and are listed to sign-off as inserted.
+
+The shift mode times ``scan_en`` like any other south input, so sign-off
+covers the shift paths, the capture paths and the change of the enable
+between them at 10 ns. The flow's own constraints leave ``scan_en`` free at
+888 ps with a multicycle of 11 cycles, so that the shift paths get hold
+repair without the enable tree being built for the functional clock. This
+holds only while every clock edge after a change of ``scan_en`` comes at
+least 11 functional periods (9.77 ns) after the edge before it, which the
+test controller must guarantee and the scan shift simulation asserts.
 
 Sizing parameter
 ----------------
