@@ -133,12 +133,14 @@ set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx12f_ASAP7_75t_SL}
 set clock_cluster_size 24
 set clock_cluster_diameter 25
-set cts_setup_margin 10
+# the freeze run lost 8 ps of setup from the tree to routing, and the neighbour paths then
+# had 6 ps; repair after the tree aims 25 ps above zero so that routing leaves 5 ps or more
+set cts_setup_margin 25
 set cts_hold_margin 15
 
 # routing
 set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
-set groute_setup_margin 0
+set groute_setup_margin 10
 set groute_hold_margin 10
 set route_end_iteration 64
 

@@ -32,8 +32,14 @@ module sbr_total_hold #(
   logic [DEPTH:1]                   held_negative;
   logic [DEPTH+1:0][ADAPTED-1:0]    ahead_enable;
   logic [DEPTH+1:0]                 ahead_negative;
+  logic                             index_zero;
   logic [ADAPTED-1:0]               selected_enable;
   logic                             selected_negative;
+
+  // the total from the east pins serves only index 0, so it meets the registered select
+  // in the last gate; kept apart, since synthesis takes the pins as early as registers
+  (* keep *) logic [ADAPTED-1:0]    held_select;
+  (* keep *) logic                  held_select_negative;
   logic [ADAPTED-1:0]               early_enable;
   logic                             early_negative;
   logic                             late;
@@ -59,11 +65,15 @@ module sbr_total_hold #(
   end
 
   // entry i is the total that an instance of index i applies at the edge after next
-  assign ahead_enable = {held_enable, total_enable, next_enable};
-  assign ahead_negative = {held_negative, total_negative, next_total_negative};
+  assign ahead_enable = {held_enable, total_enable, {ADAPTED{1'b0}}};
+  assign ahead_negative = {held_negative, total_negative, 1'b0};
 
-  assign selected_enable = next_index_known ? ahead_enable[next_index] : '0;
-  assign selected_negative = ahead_negative[next_index];
+  assign index_zero = next_index_known && (next_index == 5'd0);
+  assign held_select = next_index_known ? ahead_enable[next_index] : '0;
+  assign held_select_negative = ahead_negative[next_index];
+
+  assign selected_enable = index_zero ? next_enable : held_select;
+  assign selected_negative = index_zero ? next_total_negative : held_select_negative;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -71,7 +81,7 @@ module sbr_total_hold #(
       late         <= 1'b0;
     end else begin
       early_enable <= selected_enable;
-      late         <= next_index_known && (next_index == 5'd0) && next_total_late;
+      late         <= index_zero && next_total_late;
     end
   end
 
