@@ -211,9 +211,10 @@ in Interface, section Reset.
 
 ``rst_core_n`` is synchronous and active low, because the ASAP7 scan flops
 have no asynchronous reset. It passes through two registers at the south
-edge, under its pin. The second stage is replicated for fan-out, with one
+edge, under its pin. The RTL replicates the second stage, with one
 copy for each unit or group of units, and every copy changes at the same
-edge. Every control register and valid bit has a reset. Datapath registers
+edge. Synthesis merges equal registers, so the netlist keeps three of the ten
+copies, and the placement's buffering carries the fan-out. Every control register and valid bit has a reset. Datapath registers
 have none, because they flush within the latency and the valid bits mark
 them until then.
 

@@ -74,6 +74,7 @@ module sbr_gradient_chain #(
   logic [3:0]  returned_tap;
   logic        returned_valid;
   logic        returned_zero;
+  logic        west_total_select;
 
   // rotation of the started words
   always_ff @(posedge clk) begin
@@ -182,10 +183,16 @@ module sbr_gradient_chain #(
     returned_valid <= returned_valid_next;
   end
 
-  // the east end returns its own outgoing word
-  assign west_total_sum = east_end ? east_gradient_sum : returned_sum;
-  assign west_total_tap = east_end ? east_gradient_tap : returned_tap;
-  assign west_total_valid = east_end ? east_gradient_valid : returned_valid;
+  // the east end returns its own outgoing word; the select is a copy of MODE.east_end,
+  // registered from its next value beside the west outputs, so that the mode register's
+  // fan-out stays off the westbound neighbour paths
+  always_ff @(posedge clk) begin
+    west_total_select <= ends_next[1];
+  end
+
+  assign west_total_sum = west_total_select ? east_gradient_sum : returned_sum;
+  assign west_total_tap = west_total_select ? east_gradient_tap : returned_tap;
+  assign west_total_valid = west_total_select ? east_gradient_valid : returned_valid;
   assign total_zero = east_end ? chain_zero : returned_zero;
   assign total_negative = west_total_sum[15];
   assign chain_total_zero = chain_zero;
