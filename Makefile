@@ -135,7 +135,7 @@ $(GDS_STAMP): | $(FINAL_STAMP)
 # fails the target, and both always run
 OWN_CHECKS ?=
 SIGNOFF_ARGS ?=
-signoff: $(GDS_STAMP)
+signoff: $(GDS_STAMP) views
 	status=0; \
 	signoff run signoff/tonbridge_sbr.toml --out build/signoff/tonbridge_sbr $(SIGNOFF_ARGS) || status=1; \
 	if [ -n "$(strip $(OWN_CHECKS))" ]; then $(MAKE) -k $(OWN_CHECKS) || status=1; fi; \

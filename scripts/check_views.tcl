@@ -1,0 +1,136 @@
+source flow/settings.tcl
+set view $::env(CHECK_VIEW)
+set corner $::env(CHECK_CORNER)
+set failures 0
+proc fail {message} {
+    global failures
+    puts "FAIL $message"
+    incr failures
+}
+proc finish {what} {
+    global failures
+    if {$failures} {
+        puts "check_views: $what: $failures failures"
+        exit 1
+    }
+    puts "check_views: $what: PASS"
+    exit 0
+}
+foreach variable {CHECK_FILE CHECK_LEF CHECK_NETLIST} {
+    if {[info exists ::env($variable)] && ![file exists $::env($variable)]} {
+        fail "no file $::env($variable)"
+        finish $view
+    }
+}
+
+# a model: it reads, and every pin of the LEF has its arcs, two clock-to-output arcs on an output
+if {$view eq "liberty"} {
+    set liberty $::env(CHECK_FILE)
+    sta::redirect_string_begin
+    set status [catch {read_liberty $liberty} message]
+    set log [sta::redirect_string_end]
+    if {$status} {
+        fail "$liberty does not read: $message"
+        finish $liberty
+    }
+    foreach line [split $log \n] {
+        if {[regexp {Warning|Error} $line]} {
+            fail "$liberty: $line"
+        }
+    }
+    set cell [get_lib_cells -quiet tonbridge_sbr/tonbridge_sbr]
+    if {$cell eq ""} {
+        fail "$liberty holds no cell tonbridge_sbr/tonbridge_sbr"
+        finish $liberty
+    }
+    set channel [open $::env(CHECK_LEF)]
+    set lef_pins [lsort [regexp -all -inline -line {^  PIN \S+$} [read $channel]]]
+    close $channel
+    set lef_pins [lmap line $lef_pins {lindex $line 1}]
+    set lef_pins [lsearch -all -inline -not -regexp $lef_pins {^(VDD|VSS)$}]
+    set arcs {}
+    foreach arc_set [$cell timing_arc_sets] {
+        if {[$arc_set from] eq "NULL"} {
+            continue
+        }
+        dict incr arcs "[[$arc_set to] name] [$arc_set role]"
+    }
+    set model_pins {}
+    foreach pin [get_lib_pins tonbridge_sbr/tonbridge_sbr/*] {
+        if {[$pin is_bus]} {
+            continue
+        }
+        set name [get_property $pin name]
+        lappend model_pins $name
+        set direction [get_property $pin direction]
+        if {$name eq "clk_core"} {
+            continue
+        }
+        if {$direction eq "input"} {
+            foreach role {setup hold} {
+                if {![dict exists $arcs "$name $role"]} {
+                    fail "input $name has no $role arc"
+                }
+            }
+        } elseif {$direction eq "output"} {
+            set count [expr {[dict exists $arcs "$name Reg Clk to Q"] ? [dict get $arcs "$name Reg Clk to Q"] : 0}]
+            if {$count != 2} {
+                fail "output $name has $count clock-to-output arcs, not a late and an early one"
+            }
+        }
+    }
+    set model_pins [lsort $model_pins]
+    foreach name $lef_pins {
+        if {$name ni $model_pins} {
+            fail "LEF pin $name is missing from $liberty"
+        }
+    }
+    foreach name $model_pins {
+        if {$name ni $lef_pins} {
+            fail "$liberty pin $name is not in the LEF"
+        }
+    }
+    puts "$liberty: [llength $model_pins] pins, [dict size $arcs] arc groups"
+    finish $liberty
+}
+
+# the hand-off constraints: in a session with only the netlist and the kit's Liberty, and with
+# source refused, they read at the named mode and corner without a warning
+set mode $::env(CHECK_MODE)
+set kit_corner [string toupper $corner]
+set macro_view [dict get {SS slow TT typical FF fast} $kit_corner]
+foreach lib [concat [cell_libs L $kit_corner] [cell_libs SL $kit_corner] [cell_libs R $kit_corner INVBUF]] {
+    read_liberty $lib
+}
+foreach cell $macro_cells {
+    read_liberty $kit_dir/lib/${cell}_$macro_view.lib
+}
+read_verilog $::env(CHECK_NETLIST)
+link_design tonbridge_sbr
+set ::SIGNOFF_MODE $mode
+set ::SIGNOFF_CORNER $kit_corner
+rename source refused_source
+proc source {args} {
+    error "the constraints source [lindex $args end]"
+}
+sta::redirect_string_begin
+set status [catch {read_sdc $::env(CHECK_FILE)} message]
+set log [sta::redirect_string_end]
+rename source {}
+rename refused_source source
+if {$status} {
+    fail "$::env(CHECK_FILE) does not read at $mode $kit_corner: $message"
+}
+foreach line [split $log \n] {
+    if {[regexp {Warning|Error} $line]} {
+        fail "$::env(CHECK_FILE) at $mode $kit_corner: $line"
+    }
+}
+if {!$failures} {
+    if {[llength [all_clocks]] != 1} {
+        fail "$::env(CHECK_FILE) at $mode $kit_corner defines [llength [all_clocks]] clocks"
+    } else {
+        puts "$::env(CHECK_FILE) at $mode $kit_corner: clock period [get_property [lindex [all_clocks] 0] period] ps"
+    }
+}
+finish "$::env(CHECK_FILE) $mode $kit_corner"

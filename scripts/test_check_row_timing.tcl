@@ -1,0 +1,65 @@
+lassign $argv views_dir work_dir
+file mkdir $work_dir
+set setup_liberty $views_dir/tonbridge_sbr_ss.lib
+set hold_liberty $views_dir/tonbridge_sbr_ff.lib
+
+# the sender of the eastbound paths with the least setup and hold slack, from a run on the good views
+catch {exec tclsh scripts/check_row_timing.tcl $work_dir/good ss:$setup_liberty:$views_dir/reference_ss.txt \
+    ff:$hold_liberty:$views_dir/reference_ff.txt 2>@1} output
+foreach check {setup hold} {
+    if {![regexp -line "^eastbound $check at \\S+: worst slack \\S+ ps at b/west_(\\S+) " $output -> bit]} {
+        puts "FAIL no eastbound $check path in a run on the good views:\n$output"
+        puts "test_check_row_timing: FAIL"
+        exit 1
+    }
+    set sender($check) east_$bit
+}
+
+# each bad Liberty must fail the check, with the expected message
+set cases [list \
+    slow_output ss [list $sender(setup) late 400] {FAIL eastbound setup at ss misses by} \
+    fast_output ff [list $sender(hold) early -200] {FAIL eastbound hold at ff misses by} \
+    unmatched ss rename {FAIL unmatched pin: east_ring_valid has no partner west_ring_valid}]
+set failures 0
+foreach {name corner change expected} $cases {
+    set source [expr {$corner eq "ss" ? $setup_liberty : $hold_liberty}]
+    set bad $work_dir/$name.lib
+    if {$change eq "rename"} {
+        set channel [open $source]
+        set text [read $channel]
+        close $channel
+        set channel [open $bad w]
+        puts -nonewline $channel [string map {{pin("west_ring_valid")} {pin("west_ring_valid_renamed")}} $text]
+        close $channel
+    } elseif {[catch {exec tclsh scripts/move_liberty_arc.tcl $source $bad {*}$change} message]} {
+        puts "FAIL $name: no bad Liberty made: $message"
+        incr failures
+        continue
+    } else {
+        puts $message
+    }
+    set setup_view ss:[expr {$corner eq "ss" ? $bad : $setup_liberty}]:$views_dir/reference_ss.txt
+    set hold_view ff:[expr {$corner eq "ff" ? $bad : $hold_liberty}]:$views_dir/reference_ff.txt
+    set status [catch {exec tclsh scripts/check_row_timing.tcl $work_dir/$name $setup_view $hold_view 2>@1} output]
+    set found ""
+    foreach line [split $output \n] {
+        if {[string first $expected $line] == 0} {
+            set found $line
+            break
+        }
+    }
+    if {!$status} {
+        puts "FAIL $name: the check passed"
+        incr failures
+    } elseif {$found eq ""} {
+        puts "FAIL $name: the check failed without '$expected':\n$output"
+        incr failures
+    } else {
+        puts "$name: fails as it should: $found"
+    }
+}
+if {$failures} {
+    puts "test_check_row_timing: FAIL ($failures cases)"
+    exit 1
+}
+puts "test_check_row_timing: PASS"

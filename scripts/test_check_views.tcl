@@ -1,0 +1,60 @@
+set views_dir [lindex $argv 0]
+set work_dir $views_dir/views_bad
+file mkdir $work_dir
+set liberty $views_dir/tonbridge_sbr_ss.lib
+
+# bad views: a Liberty cut short, a Liberty with a pin renamed, the project's own SDC, which
+# sources the sign-off helper, and hand-off constraints whose SS reference register is not in the netlist
+set channel [open $liberty]
+set text [read $channel]
+close $channel
+set channel [open $work_dir/cut_short.lib w]
+puts -nonewline $channel [string range $text 0 [expr {[string length $text] / 2}]]
+close $channel
+set channel [open $work_dir/renamed.lib w]
+puts -nonewline $channel [string map {{pin("west_ring_valid")} {pin("west_ring_valid_renamed")}} $text]
+close $channel
+
+set channel [open $views_dir/tonbridge_sbr.sdc]
+set sdc [read $channel]
+close $channel
+if {![regsub {(\n    SS \{[^\}]*)/CLK} $sdc {\1_missing/CLK} sdc]} {
+    puts "FAIL no SS reference register in $views_dir/tonbridge_sbr.sdc"
+    puts "test_check_views: FAIL"
+    exit 1
+}
+set channel [open $work_dir/missing_register.sdc w]
+puts -nonewline $channel $sdc
+close $channel
+
+set cases [list \
+    cut_short [list CHECK_VIEW=liberty CHECK_FILE=$work_dir/cut_short.lib] {FAIL .*cut_short.lib} \
+    renamed [list CHECK_VIEW=liberty CHECK_FILE=$work_dir/renamed.lib] {FAIL LEF pin west_ring_valid is missing} \
+    sourcing [list CHECK_VIEW=sdc CHECK_MODE=func CHECK_FILE=constraints/tonbridge_sbr.sdc] {FAIL .*the constraints source /opt/signoff/sdc.tcl} \
+    missing_register [list CHECK_VIEW=sdc CHECK_MODE=func CHECK_FILE=$work_dir/missing_register.sdc] {FAIL .*_missing/CLK' not found}]
+set failures 0
+foreach {name settings expected} $cases {
+    set command [list env CHECK_CORNER=ss CHECK_LEF=$views_dir/tonbridge_sbr.lef CHECK_NETLIST=$views_dir/tonbridge_sbr.v \
+        {*}$settings sta -no_init -no_splash -threads 4 -exit scripts/check_views.tcl]
+    set status [catch {exec {*}$command 2>@1} output]
+    if {!$status} {
+        puts "FAIL $name: the check passed"
+        incr failures
+    } elseif {![regexp -line $expected $output found]} {
+        puts "FAIL $name: the check failed without '$expected':\n$output"
+        incr failures
+    } else {
+        puts "$name: fails as it should: $found"
+    }
+}
+if {![catch {exec yosys -q -p "read_liberty -lib $work_dir/cut_short.lib" 2>@1} output]} {
+    puts "FAIL yosys reads a Liberty cut short"
+    incr failures
+} else {
+    puts "cut_short: yosys fails as it should"
+}
+if {$failures} {
+    puts "test_check_views: FAIL ($failures cases)"
+    exit 1
+}
+puts "test_check_views: PASS"
