@@ -398,15 +398,15 @@ the same edge in every instance:
 
 Exactly: at edge ``e`` an instance applies the total that it registered at
 edge ``e - 1 - k``, where ``STEP`` is the value held in cycle ``e - 1`` and
-``k`` is the index used for the update. That index is 0 when
-``MODE.west_end`` is held in cycle ``e - 1``, and otherwise the learned index
-as held in cycle ``e - 2``, one cycle before the learned index itself. Nothing
-is applied when that index is unknown, when the total's valid bit is 0, when
-its tap index is above ``2*TAPS-2``, or when the instance is in reset at any
-edge from ``e - k`` to ``e``. Every instance of the row therefore applies the
-same updates at the same edges and keeps one set of taps. The extra cycle
-keeps the west pins out of the update's select, and matters only in the cycle
-in which a new hop count is first learned.
+``k`` is the instance's index as held in cycle ``e - 2``: 0 if
+``MODE.west_end`` is set, and otherwise the learned index. Nothing is applied
+when that index is unknown, when the total's valid bit is 0, when its tap
+index is above ``2*TAPS-2``, or when the instance is in reset at any edge
+from ``e - k`` to ``e``. Every instance of the row therefore applies the same
+updates at the same edges and keeps one set of taps. Taking the index from
+cycle ``e - 2`` keeps the west pins and the ring out of the update's select,
+and matters only in the cycles in which ``MODE.west_end`` or the learned
+index changes.
 
 Configuration ring
 ------------------

@@ -753,7 +753,8 @@ def chain(taps, seed):
 
 
 def ends(taps, seed):
-    case = Case("ends", taps, seed, "a row of one and an east end alone: words in rotation, run, stop and steps")
+    case = Case("ends", taps, seed, "a row of one, a west end and an east end alone: words in rotation, run, stop, "
+                "steps, and west end and index changes under totals")
     rng = case.rng
     case.start()
     adapted = 2 * taps - 1
@@ -787,6 +788,40 @@ def ends(taps, seed):
     case.drain(60)
     case.write(tb.REGISTER_MODE, 0x09)
     case.drain(10)
+    read_taps(case)
+
+    # west end and index changes under totals
+    hops = [None]
+
+    # totals name the taps in rotation, and no index below, nor any step between two of them, is a
+    # multiple of 2*TAPS-1 for any TAPS, so an update taken with the wrong cycle's index hits another tap
+    def traffic(edge):
+        inputs = case.idle_chain(edge)
+        inputs.update(east_total_sum=rng.choice((1, -1, 2, -3, 0x7FFF, -0x8000)) & 0xFFFF,
+                      east_total_tap=edge % adapted, east_total_valid=1)
+        if hops[-1] is not None:
+            inputs.update(west_gradient_sum=rng.getrandbits(16), west_gradient_tap=rng.randrange(adapted),
+                          west_gradient_hop=hops[-1], west_gradient_valid=1)
+        return inputs
+    case.chain = traffic
+    case.write(tb.REGISTER_MODE, 0x08)
+    case.drain(4)
+    case.write(tb.REGISTER_MODE, 0x09)
+    case.drain(4)
+    hops.append(3)
+    case.write(tb.REGISTER_MODE, 0x08)
+    case.read(tb.REGISTER_STATUS)
+    case.drain(8)
+    for hop in (4, 6, 2, 14, 31, 29):
+        hops.append(hop)
+        case.run(8)
+    case.write(tb.REGISTER_MODE, 0x0D)
+    case.drain(6)
+    hops.append(10)
+    case.write(tb.REGISTER_MODE, 0x08)
+    case.read(tb.REGISTER_STATUS)
+    case.drain(12)
+    case.chain = case.idle_chain
     read_taps(case)
 
     # east end alone

@@ -131,7 +131,7 @@ class Instance:
         self.chain = (0, 0, 0, 0)
         self.rotation = 0
         self.index = None
-        self.index_before = None
+        self.index_before = (0, 0)
 
     def count(self, event):
         self.events[event] = self.events.get(event, 0) + 1
@@ -147,13 +147,6 @@ class Instance:
             return 0, 0
         return 1, self.index
 
-    def index_for_update(self):
-        """Index for the update at this edge: the west end's as held in the cycle before, the learned one a cycle earlier."""
-        if self.west_end:
-            return 1, 0
-        if self.index_before is None:
-            return 0, 0
-        return 1, self.index_before
 
     # register access
 
@@ -255,8 +248,9 @@ class Instance:
             self.valid_from = [e, e]
         west_end, east_end, run, step_shift = self.west_end, self.east_end, self.run, self.step_shift
         capture_before = self.capture_state
-        known, index = self.index_for_update()
-        self.index_before = self.index
+        # the update at this edge uses the index as held two cycles before it
+        known, index = self.index_before
+        self.index_before = self.index_now()
         gradient_before = self.gradient[e - 1] if e >= 1 else [0] * self.adapted
 
         # ring flit

@@ -213,11 +213,11 @@ module sbr_gradient_chain #(
     end
   end
 
-  // index and total for the select a cycle ahead; the learned index is taken as
-  // registered, a cycle late, because decoding the west hop in the same cycle drove
-  // the whole select from the west pins
-  assign next_index = ends_next[0] ? 5'd0 : learned_index;
-  assign next_index_known = ends_next[0] || learned_known;
+  // index and total for the select a cycle ahead; the index is taken as registered, a
+  // cycle late, because decoding the west hop or a mode write in the same cycle drove the
+  // whole select from the pins and the ring
+  assign next_index = west_end ? 5'd0 : learned_index;
+  assign next_index_known = west_end || learned_known;
 
   // an east end that is not the west end adds the west word to its total, which is too
   // late to decode ahead, so that total is marked late and decoded in its own cycle
