@@ -35,6 +35,10 @@ if {$mode eq "flow"} {
     # the shift paths get hold repair, and the scan shift simulation asserts the spacing
     set_multicycle_path -setup 11 -from [get_ports scan_en]
     set_multicycle_path -hold 10 -from [get_ports scan_en]
+
+    # nets of more than 150 ps of slew limited the worst setup paths of the routed layout, so
+    # the flow keeps every net below it; sign-off holds the Liberty's own limits
+    set_max_transition 150 [current_design]
 }
 
 # on-chip variation

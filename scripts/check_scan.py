@@ -116,29 +116,34 @@ class Netlist:
     def pin_net(self, name, pin):
         return self.instances[name][1].get(pin)
 
-    def next_stops(self, net, inverted, depth=0):
+    def next_stops(self, net, inverted, seen=None):
         # the next scan input or scan output port, through buffers, inverters and assigns
-        if depth > 64:
+        seen = set() if seen is None else seen
+        if net in seen:
             raise CheckError(f"a buffer loop at net {net}")
+        seen.add(net)
         stops = []
         if self.ports.get(net) == "output" and net.startswith("scan_out["):
             stops.append(("port", net, inverted))
         for name, pin in self.loads.get(net, []):
             if name == "assign":
-                stops += self.next_stops(pin, inverted, depth + 1)
+                stops += self.next_stops(pin, inverted, seen)
                 continue
             cell = self.cell(name)
             if pin == "A" and BUFFER.match(cell):
-                stops += self.next_stops(self.pin_net(name, "Y"), inverted, depth + 1)
+                stops += self.next_stops(self.pin_net(name, "Y"), inverted, seen)
             elif pin == "A" and INVERTER.match(cell):
-                stops += self.next_stops(self.pin_net(name, "Y"), not inverted, depth + 1)
+                stops += self.next_stops(self.pin_net(name, "Y"), not inverted, seen)
             elif pin == "SI" and SCAN_FLOP.match(cell):
                 stops.append(("flop", name, inverted))
         return stops
 
     def source(self, net):
-        # the port or instance output that drives a net, through buffers and assigns
-        for _ in range(64):
+        # the port or instance output that drives a net, through buffers and assigns; a
+        # repair buffer tree can be a long chain, so only a revisited net ends the search
+        seen = set()
+        while net not in seen:
+            seen.add(net)
             if net in self.ports and self.ports[net] == "input":
                 return ("port", net)
             if net not in self.driver:

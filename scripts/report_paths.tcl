@@ -76,5 +76,22 @@ puts $report "nets on them above $slew_limit ps of slew: [dict size $slow]"
 foreach {net slew} [lsort -stride 2 -index 1 -real -decreasing $slow] {
     puts $report [format "  %8.1f  %s" $slew $net]
 }
+# the scan-enable tree, timed as an input in the shift mode
+if {$mode eq "shift"} {
+    puts $report ""
+    foreach {side check} {max setup min hold} {
+        set ends [find_timing_paths -path_delay $side -from [get_ports scan_en] -group_path_count 100000 \
+            -endpoint_path_count 1]
+        set gate_ends 0
+        foreach path_end $ends {
+            if {[string match *u_icg/SE [get_full_name [get_property $path_end endpoint]]]} {
+                incr gate_ends
+            }
+        }
+        set worst [lindex $ends 0]
+        puts $report [format "scan_en %s: %d endpoints (%d clock gate SE pins), worst %.1f ps at %s" $check \
+            [llength $ends] $gate_ends [get_property $worst slack] [get_full_name [get_property $worst endpoint]]]
+    }
+}
 close $report
 puts [exec cat $output]
