@@ -11,7 +11,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # every switching port meets a buffer of its own beside its pin; synthesis and the repairs
-# leave some inputs fanned straight out to logic and some outputs driven by logic
+# leave some inputs fanned straight out to logic, some outputs driven by logic, and some
+# ports on a repair buffer far from the pin, which loads the neighbour with the wire
+proc pin_centre {bterm} {
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
 proc buffered_port {bterm} {
     set net [$bterm getNet]
     if {[$bterm getIoType] eq "OUTPUT"} {
@@ -19,26 +24,54 @@ proc buffered_port {bterm} {
         if {$driver eq "NULL"} {
             return 1
         }
-        return [regexp {^(BUF|INV|TIE)} [[[$driver getInst] getMaster] getName]]
-    }
-    foreach iterm [$net getITerms] {
-        if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
-            return 0
+        if {[regexp {^TIE} [[[$driver getInst] getMaster] getName]]} {
+            return 1
         }
+        set iterms [list $driver]
+    } else {
+        set iterms [$net getITerms]
     }
-    return 1
+    if {[llength $iterms] != 1} {
+        return 0
+    }
+    set inst [[lindex $iterms 0] getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        return 0
+    }
+    lassign [pin_centre $bterm] pin_x pin_y
+    lassign [$inst getLocation] x y
+    expr {abs($x - $pin_x) + abs($y - $pin_y) <= $::port_buffer_reach * $::dbu}
 }
+set port_buffer_reach 5.0
 set port_buffers 0
+set port_cells {}
 foreach bterm [$block getBTerms] {
-    if {[[$bterm getNet] getSigType] in {POWER GROUND CLOCK} || [$bterm getName] eq "clk_core" || [buffered_port $bterm]} {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND CLOCK} || [$bterm getName] eq "clk_core"} {
         continue
     }
-    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    insert_buffer -buffer_cell $port_buffer_cell -net [[$bterm getNet] getName] -location [list $x $y] \
-        -buffer_name port_buffer_$port_buffers
+    if {[buffered_port $bterm]} {
+        continue
+    }
+    lassign [pin_centre $bterm] x y
+    insert_buffer -buffer_cell $port_buffer_cell -net [[$bterm getNet] getName] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name port_buffer_$port_buffers
     incr port_buffers
+}
+
+# the repairs that follow neither remove a port's buffer nor put hold buffers between it and
+# the pin, so the pin keeps the load that the timing views give it
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] eq "clk_core"} {
+        continue
+    }
+    set iterms [expr {[$bterm getIoType] eq "OUTPUT" ? [list [$net getFirstOutput]] : [$net getITerms]}]
+    foreach iterm $iterms {
+        if {$iterm ne "NULL" && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+            [$iterm getInst] setDoNotTouch 1
+        }
+    }
+    $net setDoNotTouch 1
 }
 puts "port buffers: $port_buffers"
 

@@ -5,7 +5,21 @@ read_db $flow_dir/8_route.odb
 
 # filler in every gap of every row; decap is left out because it would come after the wires
 filler_placement $filler_cells
+
+# global_connect skips dont_touch cells, so the port buffers join the supply nets with the
+# mark lifted for that step
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend held $inst
+    }
+}
 global_connect
+foreach inst $held {
+    $inst setDoNotTouch 1
+}
+puts "supply pins joined on [llength $held] dont_touch cells"
 check_placement -verbose
 
 write_db $flow_dir/6_final.odb
