@@ -120,8 +120,10 @@ Review of the plan
        add.
      - serious
      - The select is made among registered gradients, and the addend is only
-       a few bits wide.
-     - placed timing of this path, and again after routing
+       a few bits wide. Synthesis keeps the select and the carry vectors
+       apart, so that the select enters the last two gates.
+     - placed timing of this path, and again after routing (+68.2 ps at SS
+       in runs, "Closure after RTL freeze")
    * - R13
      - Sign-off wants every register on a port path within 44 ps of the mean
        clock arrival. A tree that meets 80 ps of skew with the centre early

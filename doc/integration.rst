@@ -8,14 +8,24 @@ the west, receives positions ``2k`` and ``2k+1`` of every 64-sample block of
 both converters of its tributary. Ports, registers and cycle timing are
 defined in Interface.
 
+The figures in this chapter come from ``make signoff`` on commit
+``d9d6143`` (runs, "Release 1.0"), from the sign-off command and the
+project's own scripts on the same routed database.
+
 Abutment
 --------
 
-Every west pin has its ``east_`` partner at the same offset and on the same
-layer, so the east pins of one instance meet the west pins of the next
-without routing. The supply straps on M8 reach both side edges at matched
-offsets in the same way, so the grids of a row join. The row is 32 times the
-macro's width long.
+The macro is 80.46 um wide and 160.92 um tall, and the instances of a row
+stand at a pitch of 80.46 um with the same orientation, so a row is
+2,574.72 um long. Every west pin has its ``east_`` partner at the same offset
+and on the same layer, so the east pins of one instance meet the west pins of
+the next without routing. The side pins lie on M4 and M6 between 52 and 125
+um above the south edge, in the order overlap, ring, sign, gradient and
+total. The south edge carries the converter samples, the clock, the reset and
+the scan ports on M7, and the north edge the output samples. Pin Order lists
+every pin with its edge, layer, offsets and size, written from the routed
+database. The supply straps on M8 reach both side edges at matched offsets in
+the same way, so the grids of a row join.
 
 The chip delivers the words of one block to every instance of a row at the
 same edge, with the same ``south_frame``. The overlap and sign timing relies
@@ -73,7 +83,82 @@ because responses arrive in the order in which the packets were sent.
 Port delays count from the mean clock arrival inside each instance. A
 difference between the clock arrivals at two abutted instances is taken from
 the budgets of the paths between them, so the chip's spine must deliver the
-clock to the instances of a row with matched arrival.
+clock to the instances of a row with matched arrival (section Neighbour
+timing).
+
+Clock
+-----
+
+``clk_core`` enters at the pin 0.59 um from the southwest corner on M7. The
+tree inside the macro starts with a trunk on M6 and M7 and reaches 3,089
+flops, seven clock gates and the six clock pins of the four memories. The
+chip's spine balances the instances to the pin and must allow for the
+macro's own insertion delay, which the Liberty views carry as the clock's
+latency to the registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - mean arrival at the registers
+     - latest arrival, macro pins included
+     - skew over the flops
+   * - SS
+     - 214.8 ps
+     - 246.3 ps
+     - 27.1 ps
+   * - TT
+     - 168.6 ps
+     - not measured
+     - not measured
+   * - FF
+     - 144.7 ps
+     - 165.5 ps
+     - 26.0 ps
+
+The port budgets count from the mean arrival, and every register on a port
+path lies within 11.6 ps of it at SS and FF.
+
+Neighbour timing
+----------------
+
+Two instances abutted in OpenSTA on their Liberty views, with the 4 fF of the
+specification on every neighbour net and the clock at both pins at the same
+arrival, meet every neighbour path. The check is ``make check-row-timing``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - worst slack
+     - sender after its clock
+     - receiver before its next clock
+   * - eastbound setup at SS
+     - +168.6 ps
+     - 220.7 ps
+     - 471.7 ps
+   * - westbound setup at SS
+     - +148.2 ps
+     - 281.6 ps
+     - 431.2 ps
+   * - eastbound hold at FF
+     - +78.3 ps
+     - \-
+     - \-
+   * - westbound hold at FF
+     - +83.6 ps
+     - \-
+     - \-
+
+The 310 ps budgets of the two sides are each met, but their sum is not the
+period: each side keeps its inside delay within the period less the other
+side's budget. The row therefore holds only while the two inside delays add
+up to less than the period, which this check shows for the worst pair of
+paths. The clock skew between neighbours that the row tolerates is
+78.3 ps with the eastern instance's clock later than the western one's,
+bound by eastbound hold at FF, and 83.6 ps with it earlier, bound by
+westbound hold at FF. The spine must deliver the clock to neighbours within these
+figures, less the chip's own uncertainty.
 
 Row configuration
 -----------------
@@ -148,46 +233,139 @@ Inputs are assumed driven by ``BUFx2_ASAP7_75t_R`` and ``clk_core`` by
 ``BUFx4_ASAP7_75t_R``. Outputs are sized for 4 fF at the west and east
 edges and 10 fF elsewhere.
 
+Reset and scan
+--------------
+
+``rst_core_n`` is synchronous to ``clk_core`` and active low. It passes two
+registers under its pin before it acts, and one edge in reset is the minimum
+(Interface, section Reset). The chip can drive it from one synchroniser per
+row.
+
+The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]`` with
+``scan_en`` on every scan flop and on the test enable of every clock gate.
+Their lengths are 386 or 387 flops, and every chain shifts its data without
+inversion. The chip's test controller shifts at 100 MHz with the shift
+mode's budgets, and must change ``scan_en`` only between clock edges at least
+11 functional periods (9.77 ns) apart (Specification, section Test). The
+chains of a row are independent, so the controller can concatenate them or
+drive them in parallel.
+
 Power
 -----
 
-The supply pins are the M8 and M9 straps of the grid. The macro's static
-drop is measured from its own supply pins against the 2% limit of the
-specification, and the figure is stated with the sign-off run that measures
-it. The chip must budget the drop of its own grid on top of it.
+The supply pins are the M8 and M9 straps of the grid, VDD and VSS, which
+cross the whole die:
 
-The SRAM power for the chip's budget is 1.0 mW for each 64x64 register file
-and 1.8 mW for each 256x32 RAM, on top of the power that the kit's Liberty
-gives for the macros (Specification, section Power grid).
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - first VSS / VDD strap centre (um)
+   * - M8
+     - horizontal
+     - 0.6
+     - 5.4
+     - 2.27 / 3.43 from the south edge
+   * - M9
+     - vertical
+     - 1.6
+     - 18.0
+     - 4.00 / 6.64 from the west edge
+
+The chip's grid joins the M9 straps from above. The macro's own static drop
+at the workload's power is 1.32% of VDD from its supply pins (the
+specification's limit is 2% per rail), and the chip must budget the drop of
+its own grid on top of it.
+
+The power at the bench's sustained workload (4 samples per cycle) is
+49.0 mW at TT, of which 18.2 mW are the memories. The memories'
+figures are estimates, because the kit's views are typical only and carry
+no real layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - count
+     - specification's figure
+     - kit view, clock pin
+     - kit view, other input
+     - kit view, leakage
+   * - ``fakeregfile_64x64``
+     - 2
+     - 1.0 mW each
+     - 1.345 pJ per edge, two clock pins
+     - 0.013 pJ per transition
+     - 128.9 uW
+   * - ``fakeram7_256x32``
+     - 2
+     - 1.8 mW each
+     - 1.345 pJ per edge
+     - 0.013 pJ per transition
+     - 128.9 uW
+
+Sign-off adds the specification's figure to the kit view's power for each
+memory (Specification, section Power grid).
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout.
+``make views`` builds every view from the routed database into
+``build/views``, and ``make signoff`` builds them before sign-off. The LEF
+and the Liberty files are also kept under ``views/``, and sign-off checks
+that the committed copies equal the rebuilt ones.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 26 24 50
 
    * - view
+     - file
      - contents
    * - LEF
-     - abstract with pins, supply straps and obstructions
+     - ``tonbridge_sbr.lef``
+     - abstract of class BLOCK with the die outline, every signal pin with
+       its shapes and layer, VDD and VSS on their M8 and M9 straps, and
+       obstructions over the rest of M1 to M9
    * - GDS
-     - layout of the macro. The kit ships no layout of the memories, which
+     - ``tonbridge_sbr.gds``
+     - layout as signed off. The kit ships no layout of the memories, which
        stand as references to their cells.
    * - Liberty at SS, TT and FF
-     - timing model of the ports, each arc within 10 ps of the macro's own
-       sign-off timing at that corner
+     - ``tonbridge_sbr_ss.lib`` and so on
+     - timing model of the ports, each corner written in a session with only
+       that corner loaded and without the clock's driving cell
    * - gate netlist
-     - final Verilog netlist with scan inserted
+     - ``tonbridge_sbr.v``
+     - routed Verilog netlist with scan inserted
    * - SPEF
-     - parasitics extracted from the final layout
+     - ``tonbridge_sbr_ss.spef`` and so on
+     - parasitics extracted from the routed layout. The kit has one set of
+       extraction rules, so the three files hold the same extraction.
    * - SDC
-     - constraints for ``func`` and ``shift``
+     - ``tonbridge_sbr.sdc``
+     - constraints for ``func`` and ``shift`` in plain numbers, with the
+       port budgets counted from the register nearest the mean clock
+       arrival at each corner (``SIGNOFF_CORNER``, ``SIGNOFF_MODE``)
    * - pin order
-     - every pin with its edge, layer and offset
+     - Pin Order
+     - every pin with its edge, layer, offsets and size (``make pin-order``)
 
-The memories have a typical Liberty view only, so the SS and FF views of
-the macro rest on that view with a 10% derate, and their figures are
-estimates.
+The Liberty's checks and clock-to-output arcs already hold the macro's 5%
+OCV and the 10% derate of the memories, so the chip sets the derate of
+``tonbridge_sbr`` itself to 1.0. Every output has a late and an early
+clock-to-output arc, and the early arc carries ``sdf_cond : "early"``.
+``make check-model-accuracy`` compares every port arc of each corner's
+Liberty with OpenSTA on the routed netlist and that corner's SPEF, with the
+specification's drivers and loads. The worst errors are 4.17 ps at SS, 2.79 ps at TT and 1.97 ps at FF (setup of ``west_sign[10]``), against the
+10 ps limit.
+
+Not checked: the views in a chip-level place and route, the Liberty's arcs
+at loads other than 4 and 10 fF, power or slew limits in the Liberty (it
+has none), antenna data in the LEF (the kit has no antenna rules), and tools
+other than OpenSTA and Yosys reading the early arcs. The memories have a
+typical Liberty view only, so every figure that involves them is an
+estimate.

@@ -83,8 +83,10 @@ expected and actual value of the first mismatch.
        ``k`` cycles and the tap updates
      - R12 (function)
    * - ``ends``
-     - a row of one and an east end alone: words in rotation, run, stop and
-       step values
+     - a row of one, a west end alone and an east end alone: words in
+       rotation, run, stop and step values, and ``MODE.west_end`` writes and
+       new hop counts while a valid total arrives every cycle, which tell
+       apart the cycles from which the update takes its index
      -
    * - ``soak``
      - constrained random traffic, ring packets and resets
@@ -136,3 +138,56 @@ Project checks of the flow
 The flow's own checks hold the placed design to the floorplan and scan
 targets and the constraints to the design. Each is run once on a deliberately
 broken input in continuous integration and must fail there.
+
+Own sign-off scripts
+--------------------
+
+``make signoff`` runs the ``signoff`` command and then the project's own
+scripts on the same routed database and views. Each script has a negative
+test that feeds it a deliberately bad input and passes only if the script
+fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - target
+     - what it checks
+     - negative test
+   * - ``check-scan``
+     - traces the eight chains in the routed netlist and shifts a pattern
+       through every chain in Icarus at 100 MHz, then a capture edge, and
+       asserts that the clock edges around each change of ``scan_en`` are at
+       least 11 functional periods apart
+     - a flop or clock gate with its enable tied off, a stopped clock, a
+       broken chain, a shift clock of 8.88 ns
+   * - ``check-reset-x``
+     - four-state simulation in Icarus, no control output unknown after
+       reset, four seeds
+     - ``north_valid`` and ``east_ring_valid`` left unknown, a reset copy
+       left open
+   * - ``check-clock``
+     - insertion, skew, port registers against the mean arrival and the slew
+       at every tree pin, at SS and FF
+     - a late port register, a late root, a slew limit, an unrouted tree, a
+       missing database
+   * - ``check-slvt``
+     - share of SLVT cells
+     - 38% of the cells swapped to SLVT, a missing database
+   * - ``check-pin-match``
+     - the LEF view against the routed database: every port once with the
+       same shapes, and every east pin the mirror of its west partner
+     - a moved, a missing and an extra pin
+   * - ``check-views``
+     - each Liberty reads in OpenSTA and Yosys, and the hand-off SDC reads
+       with the netlist and the Liberty alone in both modes at every corner
+     - a Liberty cut short or with a renamed pin, an SDC that sources a file
+   * - ``check-model-accuracy``
+     - every port arc of each corner's Liberty within 10 ps of the routed
+       netlist's own timing at that corner
+     - an arc moved by 11 ps, a dropped arc, a file cut short
+   * - ``check-row-timing``
+     - two abutted Liberty models meet every neighbour path, and the
+       tolerated neighbour skew
+     - an output made 400 ps slower, an early arc 200 ps faster, an
+       unmatched pin

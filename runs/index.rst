@@ -79,3 +79,63 @@ ideal.
      - 0
      - 51,800
      - 12,948
+   * - Closure 1: registered index, kept add select
+     - ``a558959``
+     - global route (stopped)
+     - +6.0 (tree)
+     - 0
+     - +13.8 (tree)
+     - not run
+     - not run
+     - 51,840
+     - 12,948
+   * - Closure 2: east total in the last gate, repair margins
+     - ``1b902a0``
+     - GDS, sign-off (all but ``record`` pass)
+     - +23.1
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 51,602
+     - 12,948
+   * - Closure 3: own west total select
+     - ``90cb21f``
+     - GDS, SIGNOFF PASS, own scripts pass
+     - +24.6
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 51,948
+     - 12,948
+   * - Closure 4: index from cycle e-2, 150 ps slew limit
+     - ``0b09ac5``
+     - GDS, SIGNOFF PASS, model accuracy and scan check fail
+     - +30.3
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 53,031
+     - 12,948
+   * - Closure 5: port buffers kept beside the pins
+     - ``d9d6143``
+     - GDS, SIGNOFF PASS, own scripts pass
+     - +30.5
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 53,173
+     - 12,948
+   * - Release 1.0, clean clone
+     - ``d9d6143``
+     - GDS, views, SIGNOFF PASS, own scripts pass
+     - +30.5
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 53,173
+     - 12,948

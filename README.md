@@ -11,63 +11,69 @@ reads taps, skews and modes, and reads back two 256x32 capture memories.
 
 <img src="doc/images/routed.png" alt="routed layout" width="200">
 
-Routed layout at TAPS 7 (80.46 x 160.92 um), cells only: macros dark grey,
-registers by unit (blue input and aligner, green overlap and butterflies, red
-multipliers and sums, purple outputs, orange adaptation, brown ring), other
-cells light grey. Made by `scripts/layout_picture.py` from the signed-off
-layout's DEF (`make picture` draws the placement).
+Routed layout (80.46 x 160.92 um) of the release: pin bands outside the edges
+in the colour of their interface, registers in the same colours (FIR
+registers olive), macros dark grey with their pin edge in yellow, and the
+clock trunk and first branches from the south-west pin in red. Made by
+`make picture-routed` from the signed-off DEF.
 
-## Status
+## Release 1.0
 
-The whole `signoff` run gave SIGNOFF PASS on the routed layout and GDS built by the committed scripts of
-commit `709661e`, and the project's own scripts pass on the same database
-(record: runs, "Sign-off at RTL freeze"; figures in `runs/signoff.csv`).
-`make signoff SIGNOFF_ARGS=--record` on a clean clone of commit `ddc19b4`
-then rebuilt everything from synthesis to the GDS in one run and gave SIGNOFF
-PASS again with the same recorded figures, and the own checks passed. The hand-off views and the model-accuracy check are still open, so
-the hand-off is not complete.
-
-RTL freeze is declared at commit `709661e`. The outline at 54% utilisation is
-80.46 by 160.92 um (12,947.6 um2), for the limits. Later RTL changes need a
-reason from a report, a review or a failing test. The hand-off views (LEF,
-Liberty at SS, TT and FF, SPEF, SDC) and the Liberty accuracy check are the
-next milestone.
-
-Figures come from that sign-off run, from the project's own scripts on the
-same database, and from the bench.
+Release 1.0 is commit `d9d6143`. `make signoff` on a clean checkout of
+it rebuilt synthesis to GDS and the hand-off views in one run and gave
+SIGNOFF PASS, and the project's own scripts passed on the same database
+(scan shift, four-state reset, clock tree, SLVT share, pin match on the LEF,
+view read-back, model accuracy and row timing, each with its negative test).
+`signoff run signoff/tonbridge_sbr.toml --release` then passed on that build.
+The record is in runs, "Release 1.0", and the figures in `runs/signoff.csv`.
+`signoff/pending` has no rows: nothing is open against the specification's
+limits.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty, both modes | slack >= 0 at 888 ps | +5.9 ps | signoff slack | closed |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +6.5 ps (FF) | signoff slack | closed |
-| clock insertion at SS | <= 350 ps | 246.4 ps with the macro pins, 212.7 ps mean over the flops | own clock script, signoff clocks | closed |
-| clock skew | <= 80 ps | 35.7 ps over the flops, 56.8 ps with the macro pins (SS) | own clock script | closed |
-| port registers from the mean arrival | within 30 ps at SS and FF | 12.2 ps (SS), 17.1 ps (FF) | own clock script | closed |
-| clock pin slew at TT | <= 60 ps | 32.6 ps | signoff clocks | closed |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 at 888 ps (func), 10 ns (shift) | +30.5 ps (func), +2,216 ps (shift) | signoff slack | closed |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +11.5 ps (FF) | signoff slack | closed |
+| scan_en in the shift mode | as an input at 55% | +2,214 (SS) ps setup, +18.8 (FF) ps hold over 3,096 endpoints | own path report | closed |
+| clock insertion at SS | <= 350 ps | 246.3 ps with the macro pins, 214.8 ps mean over the flops | own clock script, signoff clocks | closed |
+| clock skew | <= 80 ps | 27.1 ps over the flops, 75.5 ps with the macro pins (SS) | own clock script | closed |
+| port registers from the mean arrival | within 30 ps at SS and FF | 11.6 ps (SS), 8.6 ps (FF) | own clock script | closed |
+| clock pin slew at TT | <= 60 ps | 31.4 ps | signoff clocks | closed |
 | port budgets (south 490, north 445, west and east 310 ps) | as the limits | in the SDC | signoff sdc | closed |
-| outline | height twice the width | 80.46 x 160.92 um | signoff placement | closed |
-| starting utilisation | 54% | 53.8% at the floorplan, 57.7% routed | floorplan report, signoff placement | closed |
-| placed cells | about 48,000 | 51,800 at TAPS 7 (49,812 synthesised) | signoff placement | closed |
+| outline | height twice the width, at most 12,948 um2 | 80.46 x 160.92 um, 12,947.6 um2 | signoff goals | closed |
+| starting utilisation | 54% | 53.8% at the floorplan, 58.6% routed | floorplan report, signoff placement | closed |
+| placed cells | about 48,000 | 53,173 (49,465 synthesised) | signoff placement | closed |
 | macro area | >= 1,170 um2 | 1,170.4 um2 | signoff goals | closed |
-| SLVT share | <= 35% of cells | 0.9% | own SLVT script | closed |
+| SLVT share | <= 35% of cells | 1.5% | own SLVT script | closed |
 | signal layers | M1 to M7, M8 and M9 for the grid | no signal above M7 | signoff routing | closed |
-| static IR drop, each rail | <= 2% | 1.32% (9.3 mV) at 48.7 mW | signoff ir | closed |
+| static IR drop, each rail | <= 2% | 1.32% at 49.0 mW | signoff ir | closed |
 | DRC, LVS, routing | no marker | 0 router violations, DRC and LVS pass | signoff | closed |
-| pin match, west against east | same offset and layer | floorplan check passes | own floorplan check | closed |
-| scan | eight chains, every flop | 8 chains of 386, 776 bits shifted without error | own scan script | closed |
+| pin match, west against east | same offset and layer | database and LEF pass | own floorplan and pin-match scripts | closed |
+| Liberty at SS, TT, FF | each port arc within 10 ps | worst 4.17 (SS), 2.79 (TT), 1.97 ps (FF) | own model-accuracy script | closed |
+| scan | eight chains, every flop | 8 chains of 386 or 387, every bit shifted without error | own scan script | closed |
 | no unknown control output after reset | Icarus, four-state | pass, 4 seeds | own reset script | closed |
-| Liberty at SS, TT, FF within 10 ps | per port arc | no views yet | | open |
 | throughput | 4 samples per cycle | 4 | bench `workload` | closed |
 | latency at minimum skew | <= 15 cycles, equal in every instance | 12 in every instance | bench, row test | closed |
 | bit exact against the model | every output | 10 bench runs on RTL and both netlists, 6 row cases | signoff bench and gatesim, row test | closed |
 | coverage, mutants, equivalence | as signoff's bars | pass | signoff | closed |
 
+Two abutted instances, timed on their Liberty views, meet every neighbour
+path and tolerate 78.3 ps of neighbour clock skew with the eastern
+clock later and 83.6 ps with it earlier (own row-timing script).
+
 The figures that involve the macros rest on their typical-only Liberty with a
 10% derate, and the power and drop add the specification's SRAM figures to
-the Liberty's, so they are estimates.
+the Liberty's, so they are estimates. The design is one flat hardened level,
+so there is no flat timing across a hierarchy.
 
-The design is one flat hardened level, so there is no flat timing across a
-hierarchy.
+## Hand-off
+
+`make views` writes the GDS, an abstract LEF, Liberty at SS, TT and FF, the
+routed netlist, SPEF for each corner and a stand-alone SDC for `func` and
+`shift` to `build/views`. The LEF and the Liberty files are committed under
+`views/`, and sign-off checks that they equal the rebuilt ones. The pin order
+is in `doc/pin_order.rst` (`make pin-order`), and the integration notes in
+`doc/integration.rst` give the pitch, the clock, the neighbour timing, the
+supply straps, reset, scan, power and the SRAM power figures.
 
 ## Build and test
 
@@ -85,24 +91,28 @@ It takes about 25 minutes.
 | `make place` | synthesis, floorplan, power grid, scan swap, placement in `build/flow` |
 | `make ci-flow` | `place` and the constraint and floorplan checks |
 | `make gds` | clock tree, global and detailed routing, fill and the GDS |
-| `make signoff` | everything from a clean checkout to the GDS, then `signoff run signoff/tonbridge_sbr.toml` and the own checks (`SIGNOFF_ARGS=--record` records the figures) |
-| `make own-checks` | scan shift, four-state reset, clock tree and SLVT scripts with their negative tests |
-| `make picture` | the layout picture above |
+| `make views` | the hand-off views in `build/views`; `make update-views` copies the LEF and Liberty to `views/` |
+| `make signoff` | everything from a clean checkout to the GDS and the views, then `signoff run signoff/tonbridge_sbr.toml` and the own checks (`SIGNOFF_ARGS=--record` records the figures) |
+| `make own-checks` | the own scripts with their negative tests |
+| `make pin-order` | the pin table |
+| `make picture-routed` | the layout picture above |
 | `tests/row/run.sh` | the row test |
 | `python3 model/gen_cases.py` | the bench cases, for the RTL's `TAPS` |
 
+A whole `make signoff` takes about 52 minutes on 8 threads.
+
 Tools: the machine's `signoff` command, which is the project's sign-off (only
-SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD, Verilator,
-Icarus Verilog, KLayout's Python module, Python 3, and the ASAP7 platform of
-OpenROAD-flow-scripts in `$FLOW_HOME`. None of them is served by a package
-registry, so `.ci/run` checks that they are installed.
+SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD and OpenSTA,
+Verilator, Icarus Verilog, KLayout's Python module, Python 3, and the ASAP7
+platform of OpenROAD-flow-scripts in `$FLOW_HOME`. None of them is served by
+a package registry, so `.ci/run` checks that they are installed.
 
 ## Documents
 
 The specification is in `doc/`: the plan with floorplan and clocking
 (Specification), the ports and registers cycle by cycle (Interface),
-integration notes, verification, and the design review. Run records are in
-`runs/`.
+integration notes, pin order, verification, and the design review. Run
+records are in `runs/`.
 
 ## Known weaknesses
 
@@ -117,5 +127,14 @@ integration notes, verification, and the design review. Run records are in
   capture wrote are unspecified, and the bench does not check them.
 - Macro timing rests on the kit's typical-only view with a 10% derate, so
   every slack that involves a macro is an estimate.
-- The flow mode's SDC holds a multicycle path from `scan_en`; sign-off's modes
-  set `scan_en` by case analysis and never read it.
+- The flow times `scan_en` with a multicycle of 11 functional periods. It
+  holds only while the test controller keeps the clock edges around a change
+  of `scan_en` 9.77 ns apart; the scan shift simulation asserts this for its
+  own stimulus, and the shift mode of sign-off times `scan_en` at 10 ns.
+- The repair builds the `scan_en` tree as a long chain of buffers (about 66
+  deep), which meets the shift mode with ample margin but would not serve an
+  at-speed scan enable.
+- Synthesis merges the ten reset copies of the RTL into three registers.
+- The Liberty views were checked at the specification's drivers and loads
+  only (4 and 10 fF), carry no power or slew limits, and were not used in a
+  chip-level place and route.
