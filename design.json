@@ -11,6 +11,7 @@
   "rtl/sbr_fir_product.sv",
   "rtl/sbr_gradient_chain.sv",
   "rtl/sbr_matrix_fir.sv",
+  "rtl/sbr_metal_revision.sv",
   "rtl/sbr_overlap.sv",
   "rtl/sbr_ram_1p_256x32.sv",
   "rtl/sbr_ram_2p_64x64.sv",

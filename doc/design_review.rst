@@ -325,3 +325,30 @@ alone. Each fault below was shown by a case and is fixed in the chapter.
      - The gradient is cleared by a reset at any edge from ``o+1`` to
        ``o+4``, as ``north_valid`` is.
      - ``resets``
+
+Changes after freeze
+--------------------
+
+Changes to the RTL after the freeze of release 1.0 are listed here with the
+case that calls for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - F1
+     - A metal fix is made to a chip of release 1.0. Every register reads as
+       it did before the fix, so the calibration firmware of a chip with 128
+       instances cannot tell a fixed chip from one without the fix.
+     - serious
+     - ``STATUS[15:12]`` holds a metal revision of four bits. Each bit is
+       joined by metal to one cell of a tie-high and tie-low pair that the
+       base layers hold side by side (``sbr_metal_revision``). This is a
+       change of the RTL after freeze. The base layers read 0 and the first
+       metal revision reads 1.
+     - every testbench run (``STATUS`` read after reset), ``ring``

@@ -490,7 +490,7 @@ Registers
    * - ``0x024``
      - ``STATUS``
      - read only: ``[4:0]`` learned index (0 while unknown), ``[5]`` index
-       known, ``[11:8]`` ``TAPS``
+       known, ``[11:8]`` ``TAPS``, ``[15:12]`` metal revision
    * - ``0x025``
      - ``STEP``
      - ``[1:0]`` adaptation step, ``1 << STEP`` LSB per update
@@ -500,6 +500,12 @@ Registers
        ``[0]`` selects bits ``[15:0]`` or ``[31:16]`` of its word
 
 Other addresses read 0 and ignore writes. Unused bits read 0.
+
+The metal revision in ``STATUS[15:12]`` is set only by the metal layers. Each
+of its bits is joined by metal to one cell of a tie-high and tie-low pair that
+the base layers hold side by side. The field reads 0 in the base layers and 1
+in this release, and it changes with every metal revision, so that firmware
+can tell the revisions of a chip apart.
 
 Capture
 -------

@@ -1,4 +1,4 @@
-"""Self-check of the reference model: butterfly extremes and adaptation against leakage in a row."""
+"""Self-check of the reference model: butterfly extremes, STATUS fields and adaptation against leakage in a row."""
 
 import random
 import sys
@@ -46,6 +46,30 @@ def check_extremes():
         checked += 1
     assert checked >= 20
     print(f"extreme pairs at both parities through the instance: pass ({checked} blocks)")
+
+
+def check_status():
+    for taps in range(3, 8):
+        case = Case("status", taps, taps, "")
+        case.start()
+        case.write(tb.REGISTER_STATUS, 0xFFFF)
+        case.read(tb.REGISTER_STATUS, flag="status_check")
+        case.drain()
+        case.start()
+        responses = [out["east_ring_data"] for _, out, flags in case.lines if flags.get("status_check")]
+        assert len(responses) == 3, (taps, responses)
+
+        # after reset, after a write and after a second reset
+        for response in responses:
+            assert response >> 12 == 1, f"STATUS reads metal revision {response >> 12} with TAPS = {taps}"
+            assert (response >> 8) & 15 == taps, f"STATUS reads TAPS = {(response >> 8) & 15}, built with {taps}"
+            assert response & 0xC0 == 0, f"STATUS sets unused bits: {response:04x}"
+
+    row = tb.Row(4, 5)
+    assert all(instance.read_register(tb.REGISTER_STATUS) >> 12 == 1 for instance in row.instances)
+    base = tb.Instance(5, metal_revision=0)
+    assert base.read_register(tb.REGISTER_STATUS) >> 12 == 0, "the base layers read a metal revision"
+    print("STATUS metal revision 1 and TAPS for TAPS = 3 to 7, through writes and resets: pass")
 
 
 def run_row(leak_into_lower, leak_into_upper, cycles, seed):
@@ -125,6 +149,7 @@ def check_adaptation(leak_into_lower, leak_into_upper, cycles=24000, settle=4000
 def main():
     check_butterfly()
     check_extremes()
+    check_status()
     check_adaptation(0.1, 0.1)
     check_adaptation(0.2, 0.0)
     print("model self-check: pass")

@@ -18,6 +18,9 @@ TAP_CYCLE = 4
 # a reset at any edge from o + 1 to o + 4 clears the gradient register of the block whose result is in cycle o
 GRADIENT_RESET_FIRST = 1
 
+# metal revision in STATUS[15:12], which the base layers alone read as 0
+METAL_REVISION = 1
+
 INPUTS = (
     ("rst_core_n", 1), ("south_path0_sample", 16), ("south_path1_sample", 16), ("south_frame", 1),
     ("scan_en", 1), ("scan_in", 8),
@@ -85,9 +88,11 @@ def reset_taps(taps):
 class Instance:
     """One tonbridge_sbr. step() takes the inputs sampled at an edge and returns the outputs in the cycle after it."""
 
-    def __init__(self, taps=5, tap_cycle=TAP_CYCLE):
+    def __init__(self, taps=5, tap_cycle=TAP_CYCLE, metal_revision=METAL_REVISION):
         assert 3 <= taps <= 7
+        assert 0 <= metal_revision <= 15
         self.taps_count = taps
+        self.metal_revision = metal_revision
         self.fields = fields_for(taps)
         self.adapted = 2 * taps - 1
         self.tap_cycle = tap_cycle
@@ -165,7 +170,7 @@ class Instance:
             return self.capture_state
         if address == REGISTER_STATUS:
             known, index = self.index_now()
-            return self.taps_count << 8 | known << 5 | index
+            return self.metal_revision << 12 | self.taps_count << 8 | known << 5 | index
         if address == REGISTER_STEP:
             return self.step_shift
         if CAPTURE_BASE <= address <= CAPTURE_END:
@@ -524,9 +529,9 @@ class Instance:
 class Row:
     """N abutted instances, the chip's return register from the east end to the west end, and the ring controller."""
 
-    def __init__(self, count=4, taps=5, tap_cycle=TAP_CYCLE):
+    def __init__(self, count=4, taps=5, tap_cycle=TAP_CYCLE, metal_revision=METAL_REVISION):
         self.count = count
-        self.instances = [Instance(taps, tap_cycle) for _ in range(count)]
+        self.instances = [Instance(taps, tap_cycle, metal_revision) for _ in range(count)]
         self.previous = [{name: 0 for name, _ in OUTPUTS} for _ in range(count)]
         self.returned = {name: 0 for name, _ in OUTPUTS}
 

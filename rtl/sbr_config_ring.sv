@@ -21,6 +21,7 @@ module sbr_config_ring #(
   input  logic [15:0] capture_read_data,
   input  logic [4:0]  index,
   input  logic        index_known,
+  input  logic [3:0]  metal_revision,
   output logic        write_a_valid,
   output logic [5:0]  write_a_index,
   output logic [9:0]  write_a_data,
@@ -199,7 +200,7 @@ module sbr_config_ring #(
         SKEW1_ADDRESS: register_value = {10'd0, skew1};
         MODE_ADDRESS: register_value = {12'd0, enable, run, east_end, west_end};
         CAPTURE_ADDRESS: register_value = {13'd0, capture_done, capture_running, capture_armed};
-        STATUS_ADDRESS: register_value = {4'd0, 4'(TAPS), 2'd0, index_known, index};
+        STATUS_ADDRESS: register_value = {metal_revision, 4'(TAPS), 2'd0, index_known, index};
         STEP_ADDRESS: register_value = {14'd0, step};
         default: register_value = 16'd0;
       endcase

@@ -1,5 +1,6 @@
 module tonbridge_sbr #(
-  parameter int TAPS = 7
+  parameter int         TAPS           = 7,
+  parameter logic [3:0] METAL_REVISION = 4'd1
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
@@ -102,6 +103,7 @@ module tonbridge_sbr #(
   logic                       enable;
   logic [1:0]                 step;
   logic                       arm;
+  logic [3:0]                 metal_revision;
 
   // scan chains are stitched after synthesis
   assign scan_out = 8'd0;
@@ -286,6 +288,14 @@ module tonbridge_sbr #(
     .tap_uu         (tap_uu)
   );
 
+  // the base layers are built with METAL_REVISION = 0, and every metal
+  // revision after them rejoins tie cells to give its own number
+  sbr_metal_revision #(
+    .VALUE (METAL_REVISION)
+  ) u_revision (
+    .revision (metal_revision)
+  );
+
   sbr_config_ring #(
     .TAPS (TAPS)
   ) u_config_ring (
@@ -309,6 +319,7 @@ module tonbridge_sbr #(
     .capture_read_data    (capture_read_data),
     .index                (index),
     .index_known          (index_known),
+    .metal_revision       (metal_revision),
     .write_a_valid        (write_a_valid),
     .write_a_index        (write_a_index),
     .write_a_data         (write_a_data),

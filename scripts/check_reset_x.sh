@@ -33,7 +33,8 @@ for swap in "${swaps[@]}"; do
 done
 
 if ! iverilog -g2012 "${defines[@]}" -o "$build/reset_x.vvp" -s reset_x_tb $sources models/*.sv \
-    tests/own/ICGx1_ASAP7_75t_L.v tests/own/reset_x_tb.sv > "$build/build.log" 2>&1; then
+    tests/own/ICGx1_ASAP7_75t_L.v tests/own/TIEHIx1_ASAP7_75t_L.v tests/own/TIELOx1_ASAP7_75t_L.v \
+    tests/own/reset_x_tb.sv > "$build/build.log" 2>&1; then
   head -20 "$build/build.log"
   echo "FAIL the four-state testbench does not build"
   exit 1

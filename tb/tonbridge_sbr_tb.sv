@@ -7,6 +7,7 @@ module tonbridge_sbr_tb;
   localparam logic [3:0] NORMAL_LINE = 4'hA;
   localparam logic [3:0] END_LINE = 4'hE;
   localparam int LATENCY = 12;
+  localparam logic [3:0] METAL_REVISION = 4'd1;
 
   // one cycle of a case file, in the order that model/stimulus.py writes
   typedef struct packed {
@@ -159,6 +160,9 @@ module tonbridge_sbr_tb;
       if (east_ring_data[11:8] != line.east_ring_data[11:8])
         fail($sformatf("STATUS reads TAPS = %0d, but the cases were generated for TAPS = %0d",
                        east_ring_data[11:8], line.east_ring_data[11:8]));
+      if (east_ring_data[15:12] != METAL_REVISION)
+        fail($sformatf("STATUS reads metal revision %0d, but this release states metal revision %0d",
+                       east_ring_data[15:12], METAL_REVISION));
     end
     if (!line.control_known)
       return;

@@ -8,6 +8,7 @@ module row_tb;
   localparam logic [3:0] NORMAL_LINE = 4'hA;
   localparam logic [3:0] END_LINE = 4'hE;
   localparam int LATENCY = 12;
+  localparam logic [3:0] METAL_REVISION = 4'd1;
 
   typedef struct packed {
     logic        control_known;
@@ -331,6 +332,9 @@ module row_tb;
       if (line.status_check && actual[0].east_ring_data[11:8] != line.expected[0].east_ring_data[11:8])
         fail($sformatf("STATUS reads TAPS = %0d, but the row cases were generated for TAPS = %0d",
                        actual[0].east_ring_data[11:8], line.expected[0].east_ring_data[11:8]));
+      if (line.status_check && actual[0].east_ring_data[15:12] != METAL_REVISION)
+        fail($sformatf("STATUS reads metal revision %0d, but this release states metal revision %0d",
+                       actual[0].east_ring_data[15:12], METAL_REVISION));
       for (int k = 0; k < COUNT; k++)
         check(cycle, k);
       if (mismatches)

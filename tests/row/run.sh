@@ -51,7 +51,8 @@ sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))
 built=1
 if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-MODDUP -Wno-TIMESCALEMOD --x-initial unique --x-assign unique --Mdir "$build/obj" \
-    --top-module row_tb -o row_bench $sources models/*.sv tests/row/ICGx1_ASAP7_75t_L.sv tests/row/row_tb.sv \
+    --top-module row_tb -o row_bench $sources models/*.sv tests/row/ICGx1_ASAP7_75t_L.sv \
+    tests/row/TIEHIx1_ASAP7_75t_L.sv tests/row/TIELOx1_ASAP7_75t_L.sv tests/row/row_tb.sv \
     > "$build/build.log" 2>&1; then
   grep -m 5 '%Error' "$build/build.log"
   built=0
