@@ -16,7 +16,7 @@ YOSYS := yosys
 # A stage is redone when the content of its inputs changes, never their dates: each stamp
 # is named after a hash of the stage's scripts, its part of flow/settings.tcl and the hash of
 # the stage before it.
-STAGE_HEADINGS := synthesis|floorplan|power grid|scan|placement|clock tree|routing|final
+STAGE_HEADINGS := synthesis|floorplan|power grid|scan|placement|clock tree|routing|final|eco
 stage_hash = $(shell { echo '$(2)'; echo $(1); \
     awk -v part='$(3)' '/^\# ($(STAGE_HEADINGS))$$/ { section = substr($$0, 3) } section == "" || section == part' flow/settings.tcl; \
     cat $(1); } | sha256sum | cut -c1-16)
@@ -25,7 +25,7 @@ SYNTH_HASH := $(call stage_hash,$(RTL_FILES) flow/synth.tcl,,synthesis)
 FLOORPLAN_HASH := $(call stage_hash,flow/floorplan.tcl,$(SYNTH_HASH),floorplan)
 PDN_HASH := $(call stage_hash,flow/pdn.tcl,$(FLOORPLAN_HASH),power grid)
 SCAN_HASH := $(call stage_hash,flow/scan_swap.tcl,$(PDN_HASH),scan)
-PLACE_HASH := $(call stage_hash,flow/place.tcl flow/scan_stitch.tcl constraints/tonbridge_sbr.sdc,$(SCAN_HASH),placement)
+PLACE_HASH := $(call stage_hash,flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl constraints/tonbridge_sbr.sdc,$(SCAN_HASH),placement)
 CTS_HASH := $(call stage_hash,flow/cts.tcl flow/stage_report.tcl,$(PLACE_HASH),clock tree)
 GROUTE_HASH := $(call stage_hash,flow/global_route.tcl flow/stage_report.tcl,$(CTS_HASH),routing)
 ROUTE_HASH := $(call stage_hash,flow/detailed_route.tcl flow/stage_report.tcl,$(GROUTE_HASH),routing)
@@ -123,19 +123,22 @@ GDS_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.l
     fakeregfile_64x64.lef fakeram7_256x32.lef)
 GDS_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds \
     asap7sc7p5t_28_SL_220121a.gds asap7sc7p5t_28_R_220121a.gds)
-$(GDS_STAMP): | $(FINAL_STAMP)
+define stream_gds
 	$${PYTHON_EXE:-python3} $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-	    --output $(FLOW)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(FLOW) --map-files
-	$(call run_stage,10_gds,env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=tonbridge_sbr \
-	    -rd in_def=$(FLOW)/6_final.def -rd in_files="$(GDS_CELLS)" -rd seal_file= \
-	    -rd out_file=$(FLOW)/6_final.gds -rd tech_file=$(FLOW)/klayout.lyt -rd layer_map= \
+	    --output $(1)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(1) --map-files
+	$(call run_stage,$(2),env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=tonbridge_sbr \
+	    -rd in_def=$(1)/6_final.def -rd in_files="$(GDS_CELLS)" -rd seal_file= \
+	    -rd out_file=$(1)/6_final.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map= \
 	    -r $(FLOW_HOME)/util/def2stream.py)
+endef
+$(GDS_STAMP): | $(FINAL_STAMP)
+	$(call stream_gds,$(FLOW),10_gds)
 
-# sign-off from the GDS: the whole command, then the project's own checks; a failure of either
-# fails the target, and both always run
+# sign-off from the GDS of the first metal revision: the whole command, then the project's own
+# checks; a failure of either fails the target, and both always run
 OWN_CHECKS ?=
 SIGNOFF_ARGS ?=
-signoff: $(GDS_STAMP) views
+signoff: eco views
 	status=0; \
 	signoff run signoff/tonbridge_sbr.toml --out build/signoff/tonbridge_sbr $(SIGNOFF_ARGS) || status=1; \
 	if [ -n "$(strip $(OWN_CHECKS))" ]; then $(MAKE) -k $(OWN_CHECKS) || status=1; fi; \
@@ -159,7 +162,7 @@ test-check-floorplan: place
 ci-flow: place check-constraints check-floorplan test-check-constraints test-check-floorplan
 
 clean:
-	rm -rf $(FLOW) build/synth $(KIT)
+	rm -rf $(FLOW) build/synth build/eco $(KIT)
 
 # continuous integration: function, row test, flow through placement, early sign-off
 .PHONY: ci
@@ -174,9 +177,9 @@ picture: place
 
 # own checks: what the signoff command does not measure
 OWN := build/own
-OWN_DB ?= $(FLOW)/6_final.odb
+OWN_DB ?= build/eco/6_final.odb
 OWN_SPEF ?=
-SCAN_NETLIST ?= $(wildcard $(FLOW)/6_final.v)
+SCAN_NETLIST ?= $(wildcard build/eco/6_final.v)
 SCAN_SOURCE := $(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST),--database $(FLOW)/5_place.odb)
 OWN_OPENROAD := openroad -no_init -threads 4 -exit
 OWN_CHECKS += check-scan check-reset-x check-slvt check-clock \

@@ -361,6 +361,158 @@ partner at the same offset and on the same layer, so that abutted instances
 connect pin to pin. Signals route on M1 to M7, and nothing but the supply
 goes above M7.
 
+Spare cells
+~~~~~~~~~~~
+
+The base layers carry groups of spare cells, so that a logic fix after the
+base masks are made needs a change of the metal layers only. They are placed
+with the metal revision cells before global placement and are fixed, so the
+logic is placed around them and no later legalisation moves them. Each group
+holds the same sixteen cells, side by side in two rows, or in three or four
+rows where a narrower group can stand nearer its intended place, with two
+``TIELOx1_ASAP7_75t_L`` cells. Beside the macros and the south pins 12 of
+the 52 groups take four rows.
+
+.. list-table:: Cells of one group
+   :header-rows: 1
+   :widths: 14 26 8 52
+
+   * - kind
+     - cell
+     - count
+     - reason
+   * - ``inv``
+     - ``INVx2_ASAP7_75t_L``
+     - 3
+     - polarity fixes, and the select of the multiplexer
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_L``
+     - 2
+     - a weak net rebuffered, or delay added for a hold fix
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - a signal gated by an enable, and with an inverter any two-input
+       function
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - a signal forced low by a reset or a mode bit
+   * - ``aoi21``, ``oai21``
+     - ``AOI21x1_ASAP7_75t_L``, ``OAI21x1_ASAP7_75t_L``
+     - 1 each
+     - a gated term added to a condition in one stage
+   * - ``aoi22``, ``oai22``
+     - ``AOI22x1_ASAP7_75t_L``, ``OAI22x1_ASAP7_75t_L``
+     - 1 each
+     - two enables merged, or an inverted two-way select
+   * - ``mux``
+     - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - a two-input multiplexer with a spare inverter on the select, since
+       the kit's libraries hold no multiplexer cell in any flavour
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - a bit inverted under control, a parity or a compare bit
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - a register for a missed pipeline stage or state bit, clocked from the
+       tree. It is the flow's own scan flop, so a used spare can join a chain.
+
+Every spare is LVT, the flavour of most of the logic, so the spares add
+nothing to the SLVT share. The sizes are x1 and x2 because the flow's repairs
+never use the xp sizes, and a spare must drive the new wire of a fix, which
+can be 15 um long or more. The inverters are x2 so that one can also drive a
+multiplexer select, and ``BUFx2`` is the smallest buffer outside the xp
+sizes.
+
+The spares must number 1 to 2% of the placed cells, counted without taps and
+fill. 52 groups give 832 spares and 104 tie cells, which is 1.61% of the
+51,814 cells after placement and 1.54% of the 54,070 cells of the routed
+layout.
+
+Every register must lie within 15 um of the bounding box of a group,
+measured as Manhattan distance. Registers are every sequential cell that is
+not a spare, so the clock gates count. The groups stand on a grid whose pitch
+follows from that rule. A two-row group is 3.83 by 0.54 um, and on a grid of
+pitch ``p`` the farthest point from every group lies ``p - (3.83 + 0.54) /
+2`` away. With a target of 14 um, which leaves 1 um for the sampling below,
+``p`` is 16.2 um, so the core takes 5 columns by 10 rows at 16.09 by 16.04
+um. A group moves to the nearest free place if its grid point is blocked. A
+grid point whose free place lies more than a quarter pitch away, such as one
+inside a macro, gets no group. The rows are then sampled about 1 um apart,
+and a group is added beside each point that is still more than 14 um from
+one, until none is left. This gives 44 groups on the grid and 8 beside the
+macros and the south pins. The farthest sampled point lies 13.66 um from a
+group, and the farthest register 13.61 um, after placement and in the routed
+layout alike.
+
+No group stands where the block's own wiring and buffers need the space:
+
+.. list-table:: Keep-outs of the spare groups
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - keep-out
+     - extent
+     - reason
+   * - macro
+     - the macro and its 2 um halo
+     - no rows
+   * - pin channel
+     - 6 um out from the macro's pin edge, along its pins and 2 um beyond
+     - the halo, the pin access and the input hold buffers of the memories
+   * - pin band
+     - the signal pins of one die edge, in runs with gaps under 3 um, widened
+       by 1 um along the edge and 5 um deep
+     - the port buffers, which stand within 5 um of their pins, and the port
+       registers behind them
+
+Every input of a spare is on one of its group's two tie-low nets, and every
+output is open. The spare flop has D, SI and SE tied low and QN open. Its
+CLK is on the ``clk_core`` port net when it is placed, so the tree builder
+takes it as a sink like any other register. The spare flops are on no scan
+chain, because the stitching leaves out every cell whose name begins with
+``spare_``, and the scan check requires their tie-offs.
+
+Once their supply pins are joined, every spare cell, tie cell and tie net is
+marked dont_touch, so the repairs neither resize, buffer nor remove them.
+The supplies are joined first because the flow's global connection skips
+dont_touch cells. The spare flops are not marked before the tree is built,
+because the tree builder cannot reconnect a dont_touch sink (ODB-0370). Scan
+flops are on the flow's dont_use list, so no repair resizes them either.
+
+.. list-table:: Names
+   :header-rows: 1
+   :widths: 40 60
+
+   * - name
+     - object
+   * - ``spare_g<NN>_<kind>_<n>``
+     - spare cell ``n`` of a kind in group ``NN``, with the groups numbered
+       in rows from the south-west, west to east
+   * - ``spare_g<NN>_tie_<n>``
+     - tie cell ``n`` of group ``NN``
+   * - ``spare_g<NN>_tie_low_<n>``
+     - the net of that tie cell
+
+Each bit of the metal revision field (Interface, section Registers) has a
+``TIEHIx1_ASAP7_75t_L`` and a ``TIELOx1_ASAP7_75t_L`` cell side by side, and
+the four pairs stand in bit order in the row next to the group nearest the
+core's centre. They are fixed and dont_touch, as are their nets, so that a
+metal revision can move a bit from one cell of its pair to the other with a
+short wire. The placement stops if it finds other than four cells of each.
+
+A check on the routed database counts the groups and the cells of each kind,
+measures the farthest register, and fails on any rule of this section.
+
+The figures of this section come from placing and routing the release 1.0
+netlist with the spares, and with four revision pairs added to its database
+because that netlist has no revision field. They change a little when the
+base layers are rebuilt.
+
 Power grid
 ----------
 

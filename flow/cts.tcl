@@ -155,6 +155,13 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -repair_clock_nets
 
+# the spare flops join the tree unmarked, since the builder cannot reconnect a dont_touch cell
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # each macro gets a clock buffer of its own beside its clock pins, fed from its clock gate or from
 # the net above the nearest register leaf, so that the macro sits at the leaf level of the tree
 # and its 25 fF pins load no register leaf
@@ -203,13 +210,93 @@ dict for {macro entries} $macro_pins {
 }
 detailed_placement
 
-# timing against the built tree; the port budgets now count from the mean register arrival
+# each memory's clock pins land about macro_clock_lead before the registers' mean arrival: its
+# clock buffer, or the clock gate that serves only memories, moves to the register tree net whose
+# arrival brings the pins nearest that time; an earlier clock spares input hold buffers and read
+# path setup but widens the skew
 set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
+proc mid_arrival {iterm} {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+}
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+lassign [::clock_arrival::measure clk_core] name pins means
+set target [expr {[dict get $means slow] * 1e12 - $macro_clock_lead}]
+set tree_nets {}
+foreach net [$block getNets] {
+    if {[string match clknet_*clock_root* [$net getName]] && [$net getFirstOutput] ne "NULL"} {
+        lappend tree_nets $net
+    }
+}
+proc only_macro_buffers {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match clock_macro_buffer_* [[$iterm getInst] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+proc first_load {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return $iterm
+        }
+    }
+}
+set feeds {}
+foreach buffer [$block getInsts] {
+    if {![string match clock_macro_buffer_* [$buffer getName]]} {
+        continue
+    }
+    set feed [$buffer findITerm A]
+    set driver [[[$feed getNet] getFirstOutput] getInst]
+    if {[string match ICG* [[$driver getMaster] getName]] && [only_macro_buffers [$feed getNet]]} {
+        set feed [$driver findITerm CLK]
+    }
+    dict set feeds [[$feed getInst] getName] [list $feed [first_load [[$buffer findITerm Y] getNet]]]
+}
+dict for {name entry} $feeds {
+    lassign $entry feed macro_pin
+    set delta [expr {[mid_arrival $macro_pin] - [mid_arrival $feed]}]
+    lassign [inst_centre [$feed getInst]] x y
+    set best ""
+    foreach net $tree_nets {
+        lassign [inst_centre [[$net getFirstOutput] getInst]] net_x net_y
+        if {abs($net_x - $x) + abs($net_y - $y) > $macro_clock_reach * $dbu} {
+            continue
+        }
+        set error [expr {abs([mid_arrival [$net getFirstOutput]] + $delta - $target)}]
+        if {$best eq "" || $error < $best_error} {
+            set best $net
+            set best_error $error
+        }
+    }
+    if {$best eq ""} {
+        error "no register tree net within $macro_clock_reach um of $name"
+    }
+    set before [mid_arrival $macro_pin]
+    $feed disconnect
+    $feed connect $best
+    puts [format "%s clock from %s, %.1f ps from the target before" $name [$best getName] [expr {$before - $target}]]
+}
+estimate_parasitics -placement
+set macro_lines {}
+dict for {name entry} $feeds {
+    set macro_pin [lindex $entry 1]
+    lappend macro_lines [format "macro_clock_lead_ps %.1f %s" [expr {$target + $macro_clock_lead - [mid_arrival $macro_pin]}] \
+        [[$macro_pin getInst] getName]]
+}
+
+# timing against the built tree; the port budgets now count from the mean register arrival
 set report [open $report_dir/6_cts.txt w]
 puts $report "after tree"
 report_clock_arrival $report
+puts $report [join $macro_lines \n]
 report_slack $report
 
 repair_timing -setup -setup_margin $cts_setup_margin

@@ -10,11 +10,17 @@ set ::env(MAX_ROUTING_LAYER) $max_routing_layer
 set ::env(MIN_CLK_ROUTING_LAYER) $min_clock_layer
 source $platform_dir/fastroute.tcl
 
+# spare cells and the metal revision cells, fixed before the logic is placed
+source flow/spares.tcl
+
 # global placement, timing driven at the clock of the specification
 global_placement -timing_driven -routability_driven -density $place_density
 
 # scan chains by location
 source flow/scan_stitch.tcl
+
+# scan enable tree
+source flow/scan_enable_tree.tcl
 
 # electrical repair and legal placement
 estimate_parasitics -placement

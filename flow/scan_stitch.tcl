@@ -51,10 +51,11 @@ proc flops_fed_by {net} {
 }
 
 # scan flops, with each flop that captures an input port and feeds only flops kept in front of
-# the nearest of them, so that no chain ends on or leaves the first stage of a synchroniser
+# the nearest of them, so that no chain ends on or leaves the first stage of a synchroniser;
+# the spare flops stay off the chains with their scan inputs tied low
 set scan_flops {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $scan_flop} {
+    if {[[$inst getMaster] getName] eq $scan_flop && ![string match spare_* [$inst getName]]} {
         lappend scan_flops $inst
     }
 }

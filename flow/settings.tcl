@@ -68,6 +68,7 @@ set min_clock_layer M4
 set supply_pin_layers {M8 M9}
 
 # synthesis
+set base_metal_revision 0
 set synth_libs [concat [cell_libs L SS] $macro_libs]
 set synth_flop DFFHQNx1_ASAP7_75t_L
 set synth_flop_dont_use {-dont_use DFFHQNx2* -dont_use DFFHQNx3*}
@@ -123,6 +124,12 @@ set scan_buffer BUFx2_ASAP7_75t_L
 # placement
 set place_density 0.64
 set max_placed_utilization 0.70
+# 3,096 enable pins in clusters of 24 to 32 give 128 leaves, eight to a branch, 16 branches on the root
+set scan_enable_leaf_size 32
+set scan_enable_branch_size 8
+set scan_enable_root_buffer BUFx16f_ASAP7_75t_L
+set scan_enable_branch_buffer BUFx8_ASAP7_75t_L
+set scan_enable_leaf_buffer BUFx4f_ASAP7_75t_L
 
 # clock tree
 set port_buffer_cell BUFx2_ASAP7_75t_SL
@@ -133,6 +140,9 @@ set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx12f_ASAP7_75t_SL}
 set clock_cluster_size 24
 set clock_cluster_diameter 25
+# memories at 60 ps before the registers' mean made 75.5 ps of skew against the limit of 80
+set macro_clock_lead 30
+set macro_clock_reach 40
 # the freeze run lost 8 ps of setup from the tree to routing, and the neighbour paths then
 # had 6 ps; repair after the tree aims 25 ps above zero so that routing leaves 5 ps or more
 set cts_setup_margin 25
@@ -149,3 +159,6 @@ set filler_cells {}
 foreach vt {L SL R} {
     lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+
+# eco
+set eco_dir build/eco

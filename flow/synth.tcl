@@ -6,7 +6,16 @@ foreach lib $synth_libs {
     read_liberty -lib -overwrite $lib
 }
 
-read_slang -D SYNTHESIS --top $design {*}$::env(RTL_FILES)
+# the base layers carry metal revision 0, which a metal ECO changes; the ECO stage synthesises
+# the revision that the RTL states, in a folder of its own, for equivalence with its layout
+if {[info exists ::env(ECO_SYNTH_DIR)]} {
+    set synth_dir $::env(ECO_SYNTH_DIR)
+    set report_dir $synth_dir
+    set revision_args {}
+} else {
+    set revision_args [list -G METAL_REVISION=$base_metal_revision]
+}
+read_slang -D SYNTHESIS {*}$revision_args --top $design {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
 # coarse

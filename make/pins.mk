@@ -1,8 +1,8 @@
 PINS := build/pins
-PIN_DB ?= $(FLOW)/6_final.odb
+PIN_DB ?= build/eco/6_final.odb
 PIN_LEF ?= build/views/tonbridge_sbr.lef
 PIN_ORDER ?= doc/pin_order.rst
-PICTURE_DEF ?= $(FLOW)/6_final.def
+PICTURE_DEF ?= build/eco/6_final.def
 
 OWN_CHECKS += check-pin-match test-check-pin-match
 

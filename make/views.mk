@@ -1,6 +1,6 @@
 VIEWS := build/views
-VIEWS_DB ?= $(FLOW)/6_final.odb
-VIEWS_GDS ?= $(FLOW)/6_final.gds
+VIEWS_DB ?= $(ECO)/6_final.odb
+VIEWS_GDS ?= $(ECO)/6_final.gds
 VIEWS_CORNERS := ss tt ff
 VIEWS_OPENROAD := openroad -no_init -threads 4 -exit
 VIEWS_STA := sta -no_init -no_splash -threads 4 -exit
@@ -10,8 +10,8 @@ VIEWS_REFERENCES := $(VIEWS_CORNERS:%=$(VIEWS)/reference_%.txt)
 VIEWS_FILES := $(VIEWS)/tonbridge_sbr.gds $(VIEWS)/tonbridge_sbr.lef $(VIEWS)/tonbridge_sbr.v $(VIEWS_SPEFS) \
     $(VIEWS_LIBS) $(VIEWS)/tonbridge_sbr.sdc
 
-# the flow is built first only when the views come from its own outputs
-VIEWS_FLOW := $(if $(filter $(FLOW)/%,$(VIEWS_DB) $(VIEWS_GDS)),$(GDS_STAMP))
+# the flow and the ECO are built first only when the views come from their own outputs
+VIEWS_FLOW := $(if $(filter $(FLOW)/% $(ECO)/%,$(VIEWS_DB) $(VIEWS_GDS)),$(ECO_GDS_STAMP))
 $(sort $(VIEWS_DB) $(VIEWS_GDS)): $(VIEWS_FLOW) ;
 
 .PHONY: views update-views check-views test-check-views check-model-accuracy test-check-model-accuracy \

@@ -341,7 +341,7 @@ foreach net [$block getNets] {
 }
 incr checked
 
-# scan: every flop a scan flop on exactly one of the chains, scan_in[i] to scan_out[i], lengths
+# scan: every flop but the spares a scan flop on exactly one of the chains, scan_in[i] to scan_out[i], lengths
 # within one unit, every SE on scan_en, and the reset synchroniser kept in one piece
 proc loads_through {net {passing {^BUF}}} {
     set found {}
@@ -393,7 +393,8 @@ foreach inst [$block getInsts] {
     if {[regexp {^(DFF|SDFL|DHL|DLL)} $master]} {
         fail "scan: [$inst getName] is a $master, not a scan flop"
     }
-    if {$master eq $scan_flop} {
+    # spare flops stay off the chains with their scan pins tied, which the scan check covers
+    if {$master eq $scan_flop && ![string match spare_* [$inst getName]]} {
         dict set scan_flops [$inst getName] 0
         set enable [net_source [[$inst findITerm SE] getNet]]
         if {$enable ne {port scan_en}} {

@@ -9,6 +9,8 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCAN_FLOP = re.compile(r"^SDFH")
+SPARE = re.compile(r"^spare_")
+TIE_LOW = re.compile(r"^TIELO")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
@@ -196,7 +198,8 @@ def trace_chains(netlist, chains):
             failures.append(f"chain {chain}: holds no flop")
             end = None
         traced.append((order, inverted, end is not None))
-    scan_flops = [name for name, (cell, _) in netlist.instances.items() if SCAN_FLOP.match(cell)]
+    scan_flops = [name for name, (cell, _) in netlist.instances.items()
+                  if SCAN_FLOP.match(cell) and not SPARE.match(name)]
     off_chain = [name for name in scan_flops if name not in on_chain]
     if off_chain:
         failures.append(f"{len(off_chain)} scan flops are on no chain, among them {off_chain[:3]}")
@@ -215,6 +218,24 @@ def check_enables(netlist, scan_flops):
         if wrong:
             failures.append(f"{len(wrong)} {kind}s have SE off scan_en, among them {', '.join(wrong[:3])}")
     return gates, failures
+
+
+def check_spare_flops(netlist):
+    # spare flops stay off the chains, with D, SI and SE on a tie-low cell
+    spares = sorted(name for name, (cell, _) in netlist.instances.items()
+                    if SCAN_FLOP.match(cell) and SPARE.match(name))
+    failures = []
+    for pin in ("D", "SI", "SE"):
+        wrong = []
+        for name in spares:
+            net = netlist.pin_net(name, pin)
+            kind, where = netlist.source(net) if net else ("none", "open")
+            tied = net == "1'b0" or (kind == "cell" and TIE_LOW.match(netlist.cell(where.split("/")[0])))
+            if not tied:
+                wrong.append(f"{name} ({where})")
+        if wrong:
+            failures.append(f"{len(wrong)} spare flops have {pin} not tied low, among them {', '.join(wrong[:3])}")
+    return spares, failures
 
 
 def cell_models(build, libraries):
@@ -461,6 +482,10 @@ def main():
         failures += trace_failures
         gates, enable_failures = check_enables(netlist, scan_flops)
         failures += enable_failures
+        spares, spare_failures = check_spare_flops(netlist)
+        failures += spare_failures
+        print(f"spare flops: {len(spares)} off the chains"
+              + (", D, SI and SE tied low" if spares and not spare_failures else ""))
 
         lengths = [len(order) for order, _, _ in traced]
         source = arguments.netlist or f"netlist written from {arguments.database}"

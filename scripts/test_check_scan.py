@@ -16,19 +16,24 @@ CASES = {
     "stopped_clock": r"FAIL chain \d+: [1-9]\d* of \d+ bits wrong",
     "broken_chain": r"FAIL chain \d+: 0 scan inputs or outputs follow",
     "fast_enable_change": r"FAIL scan_en changed 2 times between edges under 11 functional periods apart",
+    "spare_enable_untied": r"FAIL 1 spare flops have SE not tied low, among them spare_\w+ \(scan_en\)",
 }
 
 
-def instance_block(text, cell_pattern, after=0):
-    match = re.compile(r"^\s*(" + cell_pattern + r")\s+(\\\S+|\S+)\s*\(", re.M).search(text, after)
+def instance_block(text, cell_pattern, after=0, spare=False):
+    # the first instance of the cell from that point on, a spare or a working one as asked
+    statement = re.compile(r"^\s*(" + cell_pattern + r")\s+(\\\S+|\S+)\s*\(", re.M)
+    match = statement.search(text, after)
+    while match and match.group(2).startswith("spare_") != spare:
+        match = statement.search(text, match.end())
     if not match:
-        raise SystemExit(f"test_check_scan: no instance of {cell_pattern} in the netlist")
+        raise SystemExit(f"test_check_scan: no {'spare ' if spare else ''}instance of {cell_pattern} in the netlist")
     end = text.index(");", match.end())
     return match.start(), end
 
 
-def reconnect(text, cell_pattern, pin, net, after=0):
-    start, end = instance_block(text, cell_pattern, after)
+def reconnect(text, cell_pattern, pin, net, after=0, spare=False):
+    start, end = instance_block(text, cell_pattern, after, spare)
     block, count = re.subn(r"\." + pin + r"\s*\((\\\S+\s*|[^()]*)\)", f".{pin}({net})", text[start:end])
     if count != 1:
         raise SystemExit(f"test_check_scan: {cell_pattern} has no pin {pin}")
@@ -74,6 +79,8 @@ def damage(case, text):
         return reconnect(text, r"SDFH\w+", "CLK", "1'b0", middle)
     if case == "fast_enable_change":
         return text
+    if case == "spare_enable_untied":
+        return reconnect(text, r"SDFH\w+", "SE", "scan_en", spare=True)
     if case == "broken_chain":
         text = reconnect(text, r"SDFH\w+", "SI", "scan_link_open", middle)
         return text.replace(" wire ", " wire scan_link_open;\n wire ", 1)

@@ -1,10 +1,16 @@
 include = "signoff/tonbridge_sbr.limits.toml"
 design = "design.json"
 
+# the layout of metal revision 1, made by the ECO stage on the routed base of metal revision 0,
+# and the RTL's own revision synthesised for equivalence
 [files]
-synth = "build/synth/tonbridge_sbr.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "build/eco/synth/tonbridge_sbr.v"
+odb = "build/eco/6_final.odb"
+gds = "build/eco/6_final.gds"
+
+[frozen]
+start = "build/eco/6_base.odb"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 
 # own behavioural models: plain writes, undefined read data in cycles without a read
 [[macro]]
