@@ -336,8 +336,9 @@ that the committed copies equal the rebuilt ones.
        stand as references to their cells.
    * - Liberty at SS, TT and FF
      - ``tonbridge_sbr_ss.lib`` and so on
-     - timing model of the ports, each corner written in a session with only
-       that corner loaded and without the clock's driving cell
+     - timing model of the ports with the slew or load limit of each pin,
+       each corner written in a session with only that corner loaded and
+       without the clock's driving cell
    * - gate netlist
      - ``tonbridge_sbr.v``
      - routed Verilog netlist with scan inserted
@@ -358,14 +359,168 @@ The Liberty's checks and clock-to-output arcs already hold the macro's 5%
 OCV and the 10% derate of the memories, so the chip sets the derate of
 ``tonbridge_sbr`` itself to 1.0. Every output has a late and an early
 clock-to-output arc, and the early arc carries ``sdf_cond : "early"``.
-``make check-model-accuracy`` compares every port arc of each corner's
-Liberty with OpenSTA on the routed netlist and that corner's SPEF, with the
-specification's drivers and loads. The worst errors are 4.17 ps at SS, 2.79 ps at TT and 1.97 ps at FF (setup of ``west_sign[10]``), against the
-10 ps limit.
 
-Not checked: the views in a chip-level place and route, the Liberty's arcs
-at loads other than 4 and 10 fF, power or slew limits in the Liberty (it
-has none), antenna data in the LEF (the kit has no antenna rules), and tools
-other than OpenSTA and Yosys reading the early arcs. The memories have a
-typical Liberty view only, so every figure that involves them is an
-estimate.
+The limits and accuracy figures below come from ``make views`` and
+``make check-model-accuracy`` run on the routed database of release 1.0.
+
+Pin limits
+~~~~~~~~~~
+
+Every input of the Liberty views carries a ``max_transition`` and every
+output a ``max_capacitance``, which differ by corner. They are the limits
+that sign-off held the block to, which are the cell libraries' own: 320 ps
+of slew at every cell pin, and the capacitance limit of each driver
+(92.16 fF for ``BUFx2``, 46.08 fF for ``INVx1``). The 150 ps that the flow
+keeps on every net is a target of the flow's timing repair, not a sign-off
+limit, so it is not used.
+
+An input's ``max_transition`` is the largest slew at the pin for which each
+cell input on its net stays within its own limit. That is the port buffer's
+320 ps, less the 0.1 to 0.5 ps that the wire from the pin adds. An output's
+``max_capacitance`` is the largest load outside the macro for which its
+driver stays within its capacitance limit, less the wire and pins that it
+already drives, and for which every pin on the net stays within 320 ps of
+slew. The slew binds at SS and TT and the capacitance at FF.
+``flow/views_liberty.tcl`` finds the pins on each port's net and their
+limits by query of the routed database and of the corner's cell libraries,
+and searches each limit with the timer. It then times the block with every
+port at its limit at once and stops if any pin in the block is over its own
+limit. Each corner's Liberty session takes 1.5 to 3.5 minutes (about 7 for
+the three), most of it spent reading the SPEF again for each trial of the
+loads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 14 14 14
+
+   * - pins (driver or load on the net)
+     - limit
+     - SS
+     - TT
+     - FF
+   * - ``clk_core`` (clock trunk buffer ``BUFx12f``)
+     - ``max_transition`` (ps)
+     - 319.54
+     - 319.50
+     - 319.45
+   * - other inputs (port buffer ``BUFx2``)
+     - ``max_transition`` (ps)
+     - 319.63 to 319.93
+     - 319.61 to 319.92
+     - 319.59 to 319.92
+   * - 145 outputs with only an SLVT ``BUFx2`` on the net
+     - ``max_capacitance`` (fF)
+     - 58.98 to 59.92
+     - 87.02 to 88.83
+     - 91.97 to 92.14
+   * - ``east_sign[1]``, ``east_sign[3]``, ``west_total_tap[2]`` and
+       ``west_total_valid``, whose SLVT ``BUFx2`` also drives logic
+     - ``max_capacitance`` (fF)
+     - 55.77 to 57.42
+     - 84.55 to 86.25
+     - 87.39 to 88.96
+   * - 58 outputs driven by an LVT ``BUFx2`` of the repair
+     - ``max_capacitance`` (fF)
+     - 50.70 to 51.39
+     - 76.73 to 78.96
+     - 91.81 to 92.11
+   * - ``east_gradient_hop`` and ``east_ring_data`` (LVT ``INVx1``)
+     - ``max_capacitance`` (fF)
+     - 25.76 to 26.03
+     - 39.73 to 40.38
+     - 45.76 to 46.04
+
+Every output therefore takes at least twice the specification's load at
+every corner. ``make check-views`` fails where a pin has no limit or a limit
+that is not a positive number.
+
+Model accuracy
+~~~~~~~~~~~~~~
+
+``make check-model-accuracy`` compares every port arc of each corner's
+Liberty with OpenSTA on the routed netlist and that corner's SPEF, at five
+points of drivers and loads. The weak driver is the weakest RVT buffer, and
+the strong driver is the RVT buffer that gives the fastest edge into these
+pins. Each point is timed in a session of its own, four at a time, and the
+check takes about 100 s for the three corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - input driver
+     - load on ``west_*`` and ``east_*`` (fF)
+     - load on ``north_*`` and ``scan_out`` (fF)
+   * - ``specification``
+     - ``BUFx2_ASAP7_75t_R``
+     - 4
+     - 10
+   * - ``half_load``
+     - ``BUFx2_ASAP7_75t_R``
+     - 2
+     - 5
+   * - ``twice_load``
+     - ``BUFx2_ASAP7_75t_R``
+     - 8
+     - 20
+   * - ``weak_driver``
+     - ``HB1xp67_ASAP7_75t_R``
+     - 4
+     - 10
+   * - ``strong_driver``
+     - ``BUFx12f_ASAP7_75t_R``
+     - 4
+     - 10
+
+Every arc is within the 10 ps limit at every point and corner. The table
+gives the worst error of an input arc (setup or hold) and of an output arc
+(clock-to-output) at each point, as the model's slack less the block's, so
+a negative error is pessimistic. The worst input arc is the setup of
+``west_sign[10]`` at every point except ``weak_driver``, where it is a hold
+arc (``west_sign[10]``, at TT ``west_gradient_sum[10]``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - SS input / output (ps)
+     - TT input / output (ps)
+     - FF input / output (ps)
+   * - ``specification``
+     - -4.17 / 0.00
+     - -2.79 / 0.00
+     - -1.97 / 0.00
+   * - ``half_load``
+     - -4.17 / -0.53
+     - -2.79 / -0.55
+     - -1.97 / -0.55
+   * - ``twice_load``
+     - -4.17 / +1.26
+     - -2.79 / +1.26
+     - -1.97 / +1.26
+   * - ``weak_driver``
+     - +1.93 / 0.00
+     - +1.35 / 0.00
+     - +1.07 / 0.00
+   * - ``strong_driver``
+     - -5.62 / 0.00
+     - -3.60 / 0.00
+     - -2.44 / 0.00
+
+The clock-to-output arcs are anchored to the block's arrivals at the
+specification's loads, so their error there is zero, and the loads do not
+change the input arcs. The model's setup and hold checks are single values,
+measured with the specification's driver, so they do not follow the edge at
+the pin. The checked drivers give edges of 8 to 30 ps at SS, and slower
+edges, up to the ``max_transition`` of the pins, are not checked. A slower
+edge delays the port buffer inside the macro, which the model does not
+show, so the model is optimistic there.
+
+Not checked: the views in a chip-level place and route, the model's arcs
+with input edges slower than those of ``HB1xp67_ASAP7_75t_R`` or loads
+beyond twice the specification's, the clock's insertion delay with an edge
+at ``clk_core`` other than the ideal one that the views are written with,
+power in the Liberty, antenna data in the LEF (the kit has no antenna
+rules), and tools other than OpenSTA and Yosys reading the early arcs or the
+limits. The memories have a typical Liberty view only, so every figure that
+involves them is an estimate.

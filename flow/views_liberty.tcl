@@ -10,13 +10,237 @@ set raw_liberty [file rootname $liberty].raw
 # one corner: its cell libraries, the RVT port drivers and the macros' typical view
 set kit_corner [dict get {ss SS tt TT ff FF} $corner]
 set macro_view [dict get {ss slow tt typical ff fast} $corner]
-foreach lib [concat [cell_libs L $kit_corner] [cell_libs SL $kit_corner] [cell_libs R $kit_corner INVBUF]] {
+set libraries [concat [cell_libs L $kit_corner] [cell_libs SL $kit_corner] [cell_libs R $kit_corner INVBUF]]
+foreach cell $macro_cells {
+    lappend libraries $kit_dir/lib/${cell}_$macro_view.lib
+}
+foreach lib $libraries {
     read_liberty $lib
 }
-foreach cell $macro_cells {
-    read_liberty $kit_dir/lib/${cell}_$macro_view.lib
-}
 read_db $database
+read_spef $spef
+
+# pins with a slew or capacitance limit on each port's net, by the Liberty of this corner
+proc library_name {file} {
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*library\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> name]} {
+            close $channel
+            return $name
+        }
+    }
+    close $channel
+    error "$file names no library"
+}
+proc read_limits {file cells} {
+    set limits {}
+    set cell ""
+    set pin ""
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*default_(max_transition|max_capacitance)\s*:\s*([-0-9.eE+]+)} $line -> kind value]} {
+            dict set limits default $kind $value
+        } elseif {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> name]} {
+            set cell [expr {$name in $cells ? $name : ""}]
+            set pin ""
+        } elseif {$cell ne "" && [regexp {^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> pin]} {
+        } elseif {$pin ne "" && [regexp {^\s*(max_transition|max_capacitance)\s*:\s*([-0-9.eE+]+)} $line -> kind value]} {
+            dict set limits $cell $pin $kind $value
+        }
+    }
+    close $channel
+    return $limits
+}
+set library_files {}
+foreach lib $libraries {
+    dict set library_files [library_name $lib] $lib
+}
+set port_nets {}
+set library_cells {}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set net [[[sta::find_pin $name] term] net]
+    if {[$net is_power] || [$net is_ground]} {
+        continue
+    }
+    set pins [get_pins -quiet -of_objects $net]
+    dict set port_nets $name $pins
+    foreach pin $pins {
+        set cell [get_lib_cells -of_objects [$pin instance]]
+        dict lappend library_cells [[$cell liberty_library] name] [$cell name]
+    }
+}
+set cell_limits {}
+set cell_defaults {}
+dict for {library cells} $library_cells {
+    set limits [read_limits [dict get $library_files $library] [lsort -unique $cells]]
+    dict for {cell entry} $limits {
+        if {$cell ne "default"} {
+            dict set cell_limits $cell $entry
+        }
+    }
+    foreach cell $cells {
+        dict set cell_defaults $cell [expr {[dict exists $limits default] ? [dict get $limits default] : {}}]
+    }
+}
+proc pin_limit {pin kind} {
+    global cell_limits cell_defaults
+    set cell [get_property [$pin instance] ref_name]
+    set name [get_property $pin lib_pin_name]
+    if {[dict exists $cell_limits $cell $name $kind]} {
+        return [dict get $cell_limits $cell $name $kind]
+    }
+    if {[dict exists $cell_defaults $cell $kind]} {
+        return [dict get $cell_defaults $cell $kind]
+    }
+    return ""
+}
+set slew_limits {}
+set load_ceilings {}
+set slew_ceilings {}
+set scene [sta::cmd_scene]
+dict for {name pins} $port_nets {
+    set limited {}
+    set ceiling ""
+    foreach pin $pins {
+        set limit [pin_limit $pin max_transition]
+        if {$limit ne ""} {
+            lappend limited $pin $limit
+        }
+        set capacitance [pin_limit $pin max_capacitance]
+        if {[$pin is_driver] && $capacitance ne ""} {
+            set net [[[sta::find_pin $name] term] net]
+            set own [sta::capacitance_sta_ui [$net capacitance $scene max]]
+            set free [expr {$capacitance - $own}]
+            if {$ceiling eq "" || $free < $ceiling} {
+                set ceiling $free
+            }
+        }
+    }
+    if {![llength $limited]} {
+        error "$name has no pin with a slew limit on its net"
+    }
+    dict set slew_limits $name $limited
+    if {[get_property [get_ports $name] direction] eq "input"} {
+        dict set slew_ceilings $name [tcl::mathfunc::min {*}[dict values $limited]]
+    } elseif {$ceiling eq ""} {
+        error "$name has no driver with a capacitance limit"
+    } else {
+        dict set load_ceilings $name $ceiling
+    }
+}
+
+# Each input gets the largest slew, and each output the largest load, at which every pin on its
+# net stays within its own limit. The wire to a port buffer adds up to half a picosecond of slew, so
+# an input's limit lies just below its buffer's. The search is a false position (Illinois) from zero
+# to the ceiling, and halving after four rounds, because the timer's slew can jump by several
+# picoseconds within a tenth of a femtofarad. A value is kept once it passes within 0.05 ps of slew
+# of its limit, or once it passes 0.01 below a value that fails.
+proc excess {name} {
+    global slew_limits
+    set worst -1e30
+    foreach {pin limit} [dict get $slew_limits $name] {
+        foreach edge {rise fall} {
+            set worst [expr {max($worst, [get_property $pin slew_max_$edge] - $limit)}]
+        }
+    }
+    return $worst
+}
+proc try_slews {values} {
+    dict for {name value} $values {
+        set_input_transition $value [get_ports $name]
+    }
+    dict map {name value} $values {excess $name}
+}
+
+# A load set after the first timing is timed wrongly until the SPEF is read again, and even then
+# some nets keep their old load unless the delays of the whole design are found before any pin is
+# read. Every trial of the loads does both.
+proc time_afresh {} {
+    read_spef $::spef
+    sta::find_delays
+}
+proc try_loads {values} {
+    dict for {name value} $values {
+        set_load $value [get_ports $name]
+    }
+    time_afresh
+    dict map {name value} $values {excess $name}
+}
+proc largest_within {ceilings try {zero {}}} {
+    if {![dict size $zero]} {
+        set zero [$try [dict map {name ceiling} $ceilings {expr {0.0}}]]
+    }
+    set low {}
+    dict for {name over} $zero {
+        if {$over > 0} {
+            error "$name is over a limit even at zero"
+        }
+        dict set low $name [list 0.0 $over]
+    }
+    set found {}
+    set high {}
+    dict for {name over} [$try $ceilings] {
+        if {$over <= 0} {
+            dict set found $name [dict get $ceilings $name]
+            dict unset low $name
+        } else {
+            dict set high $name [list [dict get $ceilings $name] $over]
+        }
+    }
+    set moved {}
+    for {set round 0} {$round < 12 && [dict size $low]} {incr round} {
+        set trial [dict map {name point} $low {
+            lassign $point x0 g0
+            lassign [dict get $high $name] x1 g1
+            expr {$round < 4 ? $x0 - $g0 * ($x1 - $x0) / ($g1 - $g0) : ($x0 + $x1) / 2}
+        }]
+        dict for {name over} [$try $trial] {
+            set side [expr {$over <= 0 ? "low" : "high"}]
+            set other [expr {$side eq "low" ? "high" : "low"}]
+            dict set $side $name [list [dict get $trial $name] $over]
+            if {[dict exists $moved $name] && [dict get $moved $name] eq $side} {
+                lassign [dict get [set $other] $name] x g
+                dict set $other $name [list $x [expr {$g / 2}]]
+            }
+            dict set moved $name $side
+        }
+        dict for {name point} $low {
+            if {[lindex $point 1] >= -0.05 || [lindex [dict get $high $name] 0] - [lindex $point 0] <= 0.01} {
+                dict set found $name [lindex $point 0]
+                dict unset low $name
+            }
+        }
+    }
+    dict for {name point} $low {
+        puts "$name: limit not settled in 12 rounds, kept at [lindex $point 0]"
+        dict set found $name [lindex $point 0]
+    }
+    return [dict map {name value} $found {expr {floor($value * 100) / 100}}]
+}
+set port_limits {}
+set unloaded [dict map {name ceiling} $load_ceilings {excess $name}]
+dict for {name value} [largest_within $slew_ceilings try_slews] {
+    dict set port_limits $name max_transition $value
+}
+dict for {name value} [largest_within $load_ceilings try_loads $unloaded] {
+    dict set port_limits $name max_capacitance $value
+}
+
+# every port at its limit at once, then back to no slew and no load with the SPEF read anew
+dict for {name entry} $port_limits {
+    dict for {kind value} $entry {
+        [expr {$kind eq "max_transition" ? "set_input_transition" : "set_load"}] $value [get_ports $name]
+    }
+}
+time_afresh
+set slacks [list slew [sta::max_slew_check_slack] capacitance [sta::max_capacitance_check_slack]]
+puts "worst limit slacks with every port at its limit: $slacks"
+if {[dict get $slacks slew] < 0 || [dict get $slacks capacitance] < 0} {
+    error "with every port at its limit, pins are over their own limits"
+}
+set_input_transition 0 [all_inputs]
+set_load 0 [all_outputs]
 read_spef $spef
 
 # clock, derates and input drivers of the constraints
@@ -248,7 +472,18 @@ foreach line $raw {
     } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
         set direction ""
         set capacitance 0.0
-    } elseif {$pin ne "" && [regexp {^\s*direction : (\w+);} $line -> direction]} {
+    } elseif {[regexp {^\s*bus\("} $line]} {
+        set pin ""
+    } elseif {$pin ne "" && [regexp {^(\s*)direction : (\w+);} $line -> indent direction]} {
+        lappend out $line
+        if {![dict exists $port_limits $pin]} {
+            error "$pin has no limit"
+        }
+        dict for {kind value} [dict get $port_limits $pin] {
+            lappend out [format {%s%s : %.2f;} $indent $kind $value]
+        }
+        dict set port_limits $pin written
+        continue
     } elseif {$pin ne "" && [regexp {^\s*capacitance : ([-0-9.eE+]+);} $line -> capacitance]} {
     } elseif {[regexp {^\s*timing\(\) \{$} $line]} {
         set group [list $line]
@@ -271,6 +506,12 @@ foreach {table kind} [list $margins check $arrivals clock-to-output] {
                 }
             }
         }
+    }
+}
+
+dict for {name entry} $port_limits {
+    if {$entry ne "written"} {
+        error "$name has a limit but no pin in the model"
     }
 }
 

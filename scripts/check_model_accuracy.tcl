@@ -1,31 +1,148 @@
+set tolerance 10.0
+
+# points: the specification's driver and loads, half and twice its loads, and the weakest RVT
+# buffer and the RVT buffer with the fastest edge into these pins as drivers
+set points {
+    specification BUFx2_ASAP7_75t_R 4 10
+    half_load BUFx2_ASAP7_75t_R 2 5
+    twice_load BUFx2_ASAP7_75t_R 8 20
+    weak_driver HB1xp67_ASAP7_75t_R 4 10
+    strong_driver BUFx12f_ASAP7_75t_R 4 10
+}
+
+# one STA session: the block as routed, or its model alone in a wrapper with the same ports, at
+# one point
+if {[info exists ::env(ACCURACY_ROLE)]} {
+    source flow/settings.tcl
+    set role $::env(ACCURACY_ROLE)
+    set corner $::env(ACCURACY_CORNER)
+    set output $::env(ACCURACY_OUT)
+    set point $::env(ACCURACY_POINT)
+    foreach {name driver side_load other_load} $points {
+        if {$name eq $point} {
+            break
+        }
+    }
+    if {$name ne $point} {
+        error "unknown point $point"
+    }
+    set kit_corner [dict get {ss SS tt TT ff FF} $corner]
+
+    if {$role eq "design"} {
+        set macro_view [dict get {ss slow tt typical ff fast} $corner]
+        foreach lib [concat [cell_libs L $kit_corner] [cell_libs SL $kit_corner] [cell_libs R $kit_corner INVBUF]] {
+            read_liberty $lib
+        }
+        foreach cell $macro_cells {
+            read_liberty $kit_dir/lib/${cell}_$macro_view.lib
+        }
+        read_verilog $::env(ACCURACY_NETLIST)
+        link_design tonbridge_sbr
+        read_spef [string map [list %CORNER% $corner] $::env(ACCURACY_SPEF)]
+    } elseif {$role eq "model"} {
+        set liberty $::env(ACCURACY_LIBERTY)
+        foreach lib [cell_libs R $kit_corner INVBUF] {
+            read_liberty $lib
+        }
+        read_liberty $liberty
+        set channel [open $liberty]
+        set text [read $channel]
+        close $channel
+        set singles {}
+        set buses {}
+        foreach {- name direction} [regexp -all -inline {\spin\("([^"]+)"\)\s*\{\s*direction : (\w+);} $text] {
+            if {[regexp {^(\w+)\[(\d+)\]$} $name -> base index]} {
+                dict lappend buses $base $index
+                dict set bus_direction $base $direction
+            } else {
+                dict set singles $name $direction
+            }
+        }
+        set wrapper [file rootname $output].v
+        set channel [open $wrapper w]
+        set names [concat [dict keys $singles] [dict keys $buses]]
+        puts $channel "module model_top ([join $names {, }]);"
+        dict for {name direction} $singles {
+            puts $channel "  $direction $name;"
+        }
+        dict for {name indices} $buses {
+            set range "\[[tcl::mathfunc::max {*}$indices]:[tcl::mathfunc::min {*}$indices]\]"
+            puts $channel "  [dict get $bus_direction $name] $range $name;"
+        }
+        puts $channel "  tonbridge_sbr u_block ([join [lmap name $names {format .%s(%s) $name $name}] {, }]);"
+        puts $channel "endmodule"
+        close $channel
+        read_verilog $wrapper
+        link_design model_top
+    } else {
+        error "unknown role $role"
+    }
+
+    # boundary of the specification, with this point's driver and loads, and no driver on the
+    # clock, as for the views
+    # Each point has a session of its own, because a load set after the first timing is timed
+    # wrongly until the SPEF is read again.
+    create_clock -name clk_core -period 888 [get_ports clk_core]
+    set_propagated_clock [get_clocks clk_core]
+    set_clock_uncertainty -setup 27 [get_clocks clk_core]
+    set_clock_uncertainty -hold 8 [get_clocks clk_core]
+    set_timing_derate -early 0.95 -cell_delay -net_delay
+    set_timing_derate -late 1.05 -cell_delay -net_delay
+    if {$role eq "design"} {
+        set typical_only [get_lib_cells {*/fakeregfile_64x64 */fakeram7_256x32}]
+        set_timing_derate -early 0.90 -cell_delay $typical_only
+        set_timing_derate -late 1.10 -cell_delay $typical_only
+    } else {
+        # the model's arcs hold the block's own derates already
+        set_timing_derate -early 1.0 -cell_delay [get_lib_cells tonbridge_sbr/tonbridge_sbr]
+        set_timing_derate -late 1.0 -cell_delay [get_lib_cells tonbridge_sbr/tonbridge_sbr]
+    }
+    set_driving_cell -lib_cell $driver -pin Y [all_inputs -no_clocks]
+    set_load $side_load [get_ports -filter "direction == output" {west_* east_*}]
+    set_load $other_load [get_ports -filter "direction == output" {north_* scan_out*}]
+    set_input_delay 0 -clock clk_core [all_inputs -no_clocks]
+    set_output_delay 0 -clock clk_core [all_outputs]
+
+    # slack of every port at each edge: setup and hold of an input, late and early clock-to-output
+    set channel [open $output w]
+    set iterator [[sta::top_instance] pin_iterator]
+    while {[$iterator has_next]} {
+        set pin [$iterator next]
+        set name [get_full_name $pin]
+        set direction [get_property $pin direction]
+        if {$name eq "clk_core" || $direction ni {input output}} {
+            continue
+        }
+        foreach {side check} [expr {$direction eq "input" ? {max setup min hold} : {max late min early}}] {
+            foreach edge {rise fall} {
+                set slack [get_property $pin slack_${side}_$edge]
+                if {![string is double -strict $slack] || abs($slack) > 1e20} {
+                    set slack none
+                }
+                puts $channel [join [list $name $direction $check $edge $slack] \t]
+            }
+        }
+    }
+    $iterator finish
+    puts $channel "end"
+    close $channel
+    exit 0
+}
+
 set work_dir [lindex $argv 0]
 set corner_views [lrange $argv 1 end]
-set tolerance 10.0
 set netlist $::env(ACCURACY_NETLIST)
 set spef_pattern $::env(ACCURACY_SPEF)
 set session_limit 1800
+set session_count 4
 file mkdir $work_dir
+set started [clock seconds]
 
 set failures 0
 proc fail {message} {
     global failures
     puts "FAIL $message"
     incr failures
-}
-
-# one STA session; a crash, a time-out or a missing end line is a failure
-proc run_session {role corner output settings} {
-    global session_limit
-    file delete $output
-    set log [file rootname $output].log
-    set environment [list PORT_ROLE $role PORT_CORNER $corner PORT_OUT $output {*}$settings]
-    set command [list env {*}[lmap {key value} $environment {format %s=%s $key $value}] \
-        timeout $session_limit sta -no_init -no_splash -threads 4 -exit scripts/port_timing.tcl]
-    if {[catch {exec {*}$command > $log 2>@1} message]} {
-        fail "$role session at $corner failed ($message), see $log"
-        return {}
-    }
-    return [read_timing $output]
 }
 
 # {port {check {edge slack}}} with direction under the key "direction"
@@ -59,70 +176,141 @@ proc read_timing {file} {
     return $timing
 }
 
+# STA sessions, a few at a time with one thread each; a crash, a time-out or a missing end line
+# is a failure
+proc run_sessions {jobs} {
+    global session_limit session_count netlist spef_pattern
+    set results {}
+    set running {}
+    set queue $jobs
+    while {[llength $queue] || [llength $running]} {
+        if {[llength $queue] && [llength $running] < $session_count} {
+            set queue [lassign $queue job]
+            lassign $job role corner point output settings
+            file delete $output
+            set log [file rootname $output].log
+            set environment [list ACCURACY_ROLE $role ACCURACY_CORNER $corner ACCURACY_POINT $point \
+                ACCURACY_OUT $output ACCURACY_NETLIST $netlist ACCURACY_SPEF $spef_pattern {*}$settings]
+            set command [list env {*}[lmap {key value} $environment {format %s=%s $key $value}] \
+                timeout $session_limit sta -no_init -no_splash -threads 1 -exit scripts/check_model_accuracy.tcl]
+            lappend running [list $job [open |[concat $command [list >$log 2>@1]] w] $log]
+            continue
+        }
+        set running [lassign $running entry]
+        lassign $entry job channel log
+        lassign $job role corner point output
+        if {[catch {close $channel} message]} {
+            fail "$role session at $corner $point failed ($message), see $log"
+            dict set results $role $corner $point {}
+        } else {
+            dict set results $role $corner $point [read_timing $output]
+        }
+    }
+    return $results
+}
+
+# the models of every point first, then the design at the corners whose models read
+set jobs {}
+set corners {}
 foreach view $corner_views {
     lassign [split $view :] corner liberty
     if {![file exists $liberty]} {
         fail "no Liberty $liberty for corner $corner"
         continue
     }
-    set spef [string map [list %CORNER% $corner] $spef_pattern]
-    set design [run_session design $corner $work_dir/design_$corner.tsv [list PORT_NETLIST $netlist PORT_SPEF $spef]]
-    set model [run_session model $corner $work_dir/model_$corner.tsv [list PORT_LIBERTY $liberty]]
-    if {![dict size $design] || ![dict size $model]} {
-        continue
+    lappend corners $corner
+    foreach {point driver side other} $points {
+        lappend jobs [list model $corner $point $work_dir/model_${corner}_$point.tsv [list ACCURACY_LIBERTY $liberty]]
     }
+}
+if {![llength $corners]} {
+    fail "no corner to check"
+}
+set timing [run_sessions $jobs]
+set jobs {}
+foreach corner $corners {
+    set models [dict values [dict get $timing model $corner]]
+    if {[lsearch -exact $models {}] < 0} {
+        foreach {point driver side other} $points {
+            lappend jobs [list design $corner $point $work_dir/design_${corner}_$point.tsv {}]
+        }
+    }
+}
+set timing [dict merge $timing [run_sessions $jobs]]
 
-    # every port arc against its counterpart
-    set worst {}
-    set arcs 0
-    dict for {port entries} $design {
-        if {![dict exists $model $port]} {
-            fail "$corner: port $port is missing from the model"
+# every port arc against its counterpart, at each corner and point
+set summary {}
+foreach corner $corners {
+    foreach {point driver side other} $points {
+        if {![dict exists $timing design $corner $point]} {
             continue
         }
-        if {[dict get $model $port direction] ne [dict get $entries direction]} {
-            fail "$corner: port $port is an [dict get $entries direction] of the design and an [dict get $model $port direction] of the model"
+        set design [dict get $timing design $corner $point]
+        set model [dict get $timing model $corner $point]
+        if {![dict size $design] || ![dict size $model]} {
             continue
         }
-        foreach check {setup hold late early} {
-            if {![dict exists $entries $check]} {
+        set where "$corner $point"
+        set worst {input {} output {}}
+        set arcs 0
+        set over 0
+        dict for {port entries} $design {
+            if {![dict exists $model $port]} {
+                fail "$where: port $port is missing from the model"
                 continue
             }
-            foreach edge {rise fall} {
-                set expected [dict get $entries $check $edge]
-                set found [dict get $model $port $check $edge]
-                set arc "$port $check $edge"
-                if {$expected eq "none" && $found eq "none"} {
-                    fail "$corner: $arc has no arc in the design or the model"
-                } elseif {$found eq "none"} {
-                    fail "$corner: $arc is missing from the model"
-                } elseif {$expected eq "none"} {
-                    fail "$corner: $arc of the model has no counterpart in the design"
-                } else {
-                    incr arcs
-                    set error [expr {$found - $expected}]
-                    if {![llength $worst] || abs($error) > abs([lindex $worst 0])} {
-                        set worst [list $error $arc $expected $found]
-                    }
-                    if {abs($error) > $tolerance} {
-                        fail [format "%s: %s is %+.1f ps off (slack %.1f in the design, %.1f in the model)" \
-                            $corner $arc $error $expected $found]
+            if {[dict get $model $port direction] ne [dict get $entries direction]} {
+                fail "$where: port $port is an [dict get $entries direction] of the design and an [dict get $model $port direction] of the model"
+                continue
+            }
+            foreach check {setup hold late early} {
+                if {![dict exists $entries $check]} {
+                    continue
+                }
+                foreach edge {rise fall} {
+                    set expected [dict get $entries $check $edge]
+                    set found [dict get $model $port $check $edge]
+                    set arc "$port $check $edge"
+                    if {$expected eq "none" && $found eq "none"} {
+                        fail "$where: $arc has no arc in the design or the model"
+                    } elseif {$found eq "none"} {
+                        fail "$where: $arc is missing from the model"
+                    } elseif {$expected eq "none"} {
+                        fail "$where: $arc of the model has no counterpart in the design"
+                    } else {
+                        incr arcs
+                        set error [expr {$found - $expected}]
+                        set direction [dict get $entries direction]
+                        set before [dict get $worst $direction]
+                        if {![llength $before] || abs($error) > abs([lindex $before 0])} {
+                            dict set worst $direction [list $error $arc]
+                        }
+                        if {abs($error) > $tolerance} {
+                            incr over
+                            fail [format "%s: %s is %+.1f ps off (slack %.1f in the design, %.1f in the model)" \
+                                $where $arc $error $expected $found]
+                        }
                     }
                 }
             }
         }
-    }
-    dict for {port entries} $model {
-        if {![dict exists $design $port]} {
-            fail "$corner: model port $port is not in the design"
+        dict for {port entries} $model {
+            if {![dict exists $design $port]} {
+                fail "$where: model port $port is not in the design"
+            }
         }
-    }
-    if {[llength $worst]} {
-        lassign $worst error arc expected found
-        puts [format "%s: %d arcs, worst %s %+.2f ps (slack %.2f in the design, %.2f in the model)" \
-            $corner $arcs $arc $error $expected $found]
+        set line [format "%-3s %-14s %-20s %4s %5s %5d %4d" $corner $point $driver $side $other $arcs $over]
+        foreach direction {input output} {
+            lassign [dict get $worst $direction] error arc
+            append line [expr {$arc eq "" ? [format "  %-37s" none] : [format "  %-30s %+6.2f" $arc $error]}]
+        }
+        lappend summary $line
     }
 }
+puts [format "%-3s %-14s %-20s %4s %5s %5s %4s  %-37s  %-37s" corner point driver side other arcs over \
+    "worst input arc (ps)" "worst output arc (ps)"]
+puts [join $summary \n]
+puts "run time [expr {[clock seconds] - $started}] s"
 
 if {$failures} {
     puts "check_model_accuracy: FAIL ($failures failures, limit $tolerance ps)"

@@ -23,7 +23,8 @@ foreach variable {CHECK_FILE CHECK_LEF CHECK_NETLIST} {
     }
 }
 
-# a model: it reads, and every pin of the LEF has its arcs, two clock-to-output arcs on an output
+# a model: it reads, every pin of the LEF has its arcs, two clock-to-output arcs on an output, and
+# its slew or load limit
 if {$view eq "liberty"} {
     set liberty $::env(CHECK_FILE)
     sta::redirect_string_begin
@@ -55,6 +56,21 @@ if {$view eq "liberty"} {
         }
         dict incr arcs "[[$arc_set to] name] [$arc_set role]"
     }
+
+    # limits of each pin, read from the text, since the timer keeps them out of reach
+    set channel [open $liberty]
+    set pin ""
+    set limits {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+        } elseif {[regexp {^\s*bus\(} $line]} {
+            set pin ""
+        } elseif {$pin ne "" && [regexp {^\s*(max_transition|max_capacitance) : ([^;]*);} $line -> kind value]} {
+            dict set limits $pin $kind $value
+        }
+    }
+    close $channel
+
     set model_pins {}
     foreach pin [get_lib_pins tonbridge_sbr/tonbridge_sbr/*] {
         if {[$pin is_bus]} {
@@ -63,6 +79,16 @@ if {$view eq "liberty"} {
         set name [get_property $pin name]
         lappend model_pins $name
         set direction [get_property $pin direction]
+        if {$direction ni {input output}} {
+            fail "pin $name is an $direction"
+            continue
+        }
+        set kind [dict get {input max_transition output max_capacitance} $direction]
+        if {![dict exists $limits $name $kind]} {
+            fail "$direction $name has no $kind"
+        } elseif {![string is double -strict [dict get $limits $name $kind]] || [dict get $limits $name $kind] <= 0} {
+            fail "$direction $name has $kind '[dict get $limits $name $kind]', not a positive number"
+        }
         if {$name eq "clk_core"} {
             continue
         }
@@ -90,7 +116,7 @@ if {$view eq "liberty"} {
             fail "$liberty pin $name is not in the LEF"
         }
     }
-    puts "$liberty: [llength $model_pins] pins, [dict size $arcs] arc groups"
+    puts "$liberty: [llength $model_pins] pins, [dict size $arcs] arc groups, [dict size $limits] pins with a limit"
     finish $liberty
 }
 

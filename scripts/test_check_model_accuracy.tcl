@@ -1,12 +1,16 @@
 lassign $argv good_liberty work_dir
 file mkdir $work_dir
 
-# each bad Liberty must fail the check, with the expected message
-set cases {
-    late_moved {east_ring_valid late 11} {FAIL ss: east_ring_valid late (rise|fall) is -11\.\d ps off}
-    hold_dropped {west_ring_valid hold drop} {FAIL ss: west_ring_valid hold (rise|fall) is missing from the model}
-    cut_short {} {FAIL (model session at ss failed|.*cut short|no timing written)}
+# each bad Liberty must fail the check with the expected messages; an arc moved by 11 ps must
+# show at every load and driver point, where the model's own error of up to 1.3 ps adds to it
+set moved {}
+foreach point {specification half_load twice_load weak_driver strong_driver} {
+    lappend moved "FAIL ss $point: east_ring_valid late (rise|fall) is -1\\d\\.\\d ps off"
 }
+set cases [list \
+    late_moved {east_ring_valid late 11} $moved \
+    hold_dropped {west_ring_valid hold drop} {{FAIL ss specification: west_ring_valid hold (rise|fall) is missing from the model}} \
+    cut_short {} {{FAIL (model session at ss \w+ failed|.*cut short|no timing written)}}]
 set failures 0
 foreach {name change expected} $cases {
     set bad $work_dir/$name.lib
@@ -29,11 +33,21 @@ foreach {name change expected} $cases {
     if {!$status} {
         puts "FAIL $name: the check passed"
         incr failures
-    } elseif {![regexp -line $expected $output]} {
-        puts "FAIL $name: the check failed without '$expected':\n$output"
+        continue
+    }
+    set missing {}
+    foreach pattern $expected {
+        if {![regexp -line $pattern $output]} {
+            lappend missing $pattern
+        }
+    }
+    if {[llength $missing]} {
+        puts "FAIL $name: the check failed without '[join $missing {', '}]':\n$output"
         incr failures
     } else {
-        puts "$name: fails as it should: [lindex [regexp -inline -line $expected $output] 0]"
+        foreach pattern $expected {
+            puts "$name: fails as it should: [lindex [regexp -inline -line $pattern $output] 0]"
+        }
     }
 }
 if {$failures} {

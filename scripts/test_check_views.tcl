@@ -3,8 +3,9 @@ set work_dir $views_dir/views_bad
 file mkdir $work_dir
 set liberty $views_dir/tonbridge_sbr_ss.lib
 
-# bad views: a Liberty cut short, a Liberty with a pin renamed, the project's own SDC, which
-# sources the sign-off helper, and hand-off constraints whose SS reference register is not in the netlist
+# bad views: a Liberty cut short, a Liberty with a pin renamed, Liberty files with the slew limit of
+# an input or the load limit of an output left out, the project's own SDC, which sources the
+# sign-off helper, and hand-off constraints whose SS reference register is not in the netlist
 set channel [open $liberty]
 set text [read $channel]
 close $channel
@@ -14,6 +15,17 @@ close $channel
 set channel [open $work_dir/renamed.lib w]
 puts -nonewline $channel [string map {{pin("west_ring_valid")} {pin("west_ring_valid_renamed")}} $text]
 close $channel
+foreach {name pin kind} {no_transition west_ring_valid max_transition no_capacitance east_ring_valid max_capacitance} {
+    set pattern [format {(pin\("%s"\) \{\n\s*direction : \w+;\n)\s*%s : [^;]+;\n} $pin $kind]
+    if {![regsub $pattern $text {\1} cut]} {
+        puts "FAIL no $kind on $pin in $liberty"
+        puts "test_check_views: FAIL"
+        exit 1
+    }
+    set channel [open $work_dir/$name.lib w]
+    puts -nonewline $channel $cut
+    close $channel
+}
 
 set channel [open $views_dir/tonbridge_sbr.sdc]
 set sdc [read $channel]
@@ -30,6 +42,8 @@ close $channel
 set cases [list \
     cut_short [list CHECK_VIEW=liberty CHECK_FILE=$work_dir/cut_short.lib] {FAIL .*cut_short.lib} \
     renamed [list CHECK_VIEW=liberty CHECK_FILE=$work_dir/renamed.lib] {FAIL LEF pin west_ring_valid is missing} \
+    no_transition [list CHECK_VIEW=liberty CHECK_FILE=$work_dir/no_transition.lib] {FAIL input west_ring_valid has no max_transition} \
+    no_capacitance [list CHECK_VIEW=liberty CHECK_FILE=$work_dir/no_capacitance.lib] {FAIL output east_ring_valid has no max_capacitance} \
     sourcing [list CHECK_VIEW=sdc CHECK_MODE=func CHECK_FILE=constraints/tonbridge_sbr.sdc] {FAIL .*the constraints source /opt/signoff/sdc.tcl} \
     missing_register [list CHECK_VIEW=sdc CHECK_MODE=func CHECK_FILE=$work_dir/missing_register.sdc] {FAIL .*_missing/CLK' not found}]
 set failures 0
