@@ -173,6 +173,15 @@ at the same depth. The macro clock pins hang on the register tree, and the
 gated branches are named to the tree builder so that they are balanced with
 the rest. Clock buffers may be SLVT.
 
+Each memory's clock buffer, or the clock gate that serves only a memory, is
+moved after the tree is built to the register tree net whose arrival brings
+the memory's clock pins nearest 30 ps before the registers' mean arrival at
+SS. An earlier memory clock spares hold buffers on the memory inputs and
+setup on the read paths, but it adds to the skew. In release 1.0 the
+memories were clocked about 60 ps early, which gave 75.5 ps of skew with
+their pins against the 80 ps limit. The lead of 30 ps leaves the skew with
+the memory pins near the skew over the flops.
+
 .. list-table:: Clock tree targets
    :header-rows: 1
    :widths: 50 20 30
@@ -611,6 +620,19 @@ repair without the enable tree being built for the functional clock. This
 holds only while every clock edge after a change of ``scan_en`` comes at
 least 11 functional periods (9.77 ns) after the edge before it, which the
 test controller must guarantee and the scan shift simulation asserts.
+
+``scan_en`` reaches 3,096 enable pins, 3,089 scan flops and 7 clock gates.
+Left to the repair, the net became a chain of about 66 buffers. The flow
+therefore builds its tree after the chains are stitched, as the clock tree
+is planned, and leaves it to the repairs only to size and buffer. A leaf buffer (``BUFx4f``) drives a
+cluster of at most 32 pins, found by halving the pins at the median across
+the wider extent until each cluster is small enough, which gives 128 leaves
+of 24 or 25 pins. The leaves are halved in the same way into 16 branches of
+eight, each driven by a ``BUFx8``, and one ``BUFx16f`` beside the pin drives
+the 16 branches. The tree thus has three levels, with fanouts of 16, 8 and
+24 or 25. The root net spans the die, and when the tree was marked
+dont_touch its far branch inputs reached 350 ps of slew at SS, over the cell
+libraries' 320 ps, so the repair buffers that net.
 
 Sizing parameter
 ----------------

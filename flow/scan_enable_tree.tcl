@@ -68,7 +68,8 @@ proc add_enable_buffer {master name input_net x y} {
 }
 
 # root beside the pin, one branch buffer for each group of leaves, one leaf buffer for each
-# cluster of enable pins; the repairs leave the tree alone, because they would chain it again
+# cluster of enable pins; the repairs may size and buffer the tree, whose nets now have few
+# loads, and a marked tree left the root net, which spans the die, at 350 ps of slew at SS
 set pin_box [lindex [[lindex [[$block findBTerm scan_en] getBPins] 0] getBoxes] 0]
 set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set root_net [add_enable_buffer $scan_enable_root_buffer scan_enable_root $enable_net $root_x [expr {round($row_height * $dbu)}]]
@@ -101,13 +102,6 @@ foreach branch $branches {
     incr branch_index
 }
 global_connect
-foreach inst [$block getInsts] {
-    if {[string match scan_enable_* [$inst getName]]} {
-        $inst setDoNotTouch 1
-        [[$inst findITerm Y] getNet] setDoNotTouch 1
-    }
-}
-$enable_net setDoNotTouch 1
 
 set report [open $report_dir/5_scan_enable_tree.txt w]
 puts $report "scan_enable_buffers_removed [llength $buffers]"
