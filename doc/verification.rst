@@ -160,7 +160,8 @@ fails.
        asserts that the clock edges around each change of ``scan_en`` are at
        least 11 functional periods apart
      - a flop or clock gate with its enable tied off, a stopped clock, a
-       broken chain, a shift clock of 8.88 ns
+       broken chain, a shift clock of 8.88 ns, a spare flop whose enable is
+       not tied
    * - ``check-reset-x``
      - four-state simulation in Icarus, no control output unknown after
        reset, four seeds
@@ -181,11 +182,23 @@ fails.
    * - ``check-views``
      - each Liberty reads in OpenSTA and Yosys, and the hand-off SDC reads
        with the netlist and the Liberty alone in both modes at every corner
-     - a Liberty cut short or with a renamed pin, an SDC that sources a file
+     - a Liberty cut short, with a renamed pin or with a pin's limit left
+       out, an SDC that sources a file
    * - ``check-model-accuracy``
      - every port arc of each corner's Liberty within 10 ps of the routed
-       netlist's own timing at that corner
-     - an arc moved by 11 ps, a dropped arc, a file cut short
+       netlist's own timing at that corner, with the specification's driver
+       and loads, half and twice the loads, and a weaker and a stronger
+       driver
+     - an arc moved by 11 ps at every point, a dropped arc, a file cut short
+   * - ``check-spares``
+     - the spare groups on the routed database: count (1 to 2% of the
+       placed cells), mix, tie-offs and open outputs, keep-outs, the four
+       metal revision pairs, and the farthest register from a group
+       (at most 15 um)
+     - a group removed, half the groups removed, a spare input on a signal,
+       a spare output loaded, a group in the pin band or a pin channel, five
+       central groups moved away, a revision cell removed, a spare flop's
+       enable on ``scan_en``, a missing database
    * - ``check-row-timing``
      - two abutted Liberty models meet every neighbour path, and the
        tolerated neighbour skew

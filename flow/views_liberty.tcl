@@ -216,7 +216,9 @@ proc largest_within {ceilings try {zero {}}} {
         puts "$name: limit not settled in 12 rounds, kept at [lindex $point 0]"
         dict set found $name [lindex $point 0]
     }
-    return [dict map {name value} $found {expr {floor($value * 100) / 100}}]
+    # each limit stands at least 0.05 below the largest value found, because with every port at its
+    # limit at once a pin of the layout of 96389d0 came 0.0003 ps over its own
+    return [dict map {name value} $found {expr {floor(($value - 0.05) * 100) / 100}}]
 }
 set port_limits {}
 set unloaded [dict map {name ceiling} $load_ceilings {excess $name}]

@@ -139,3 +139,33 @@ ideal.
      - 0
      - 53,173
      - 12,948
+   * - ECO route trial on the layout of release 1.0, test patch, touched nets' wires removed
+     - working tree before ``8fd98f0``
+     - ECO detailed route, stopped after its first pass with 1,335,210 markers
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - 1,335,210 markers
+     - 53,173
+     - 12,948
+   * - ECO route trial on the layout of release 1.0, test patch, every signal wire removed
+     - working tree before ``8fd98f0``
+     - ECO GDS, sign-off frozen table only (pass, 27,250 nets rerouted)
+     - +33.3 (flow)
+     - 0
+     - +11.9 (flow)
+     - not run
+     - 0
+     - 53,173
+     - 12,948
+   * - Release 1.1 candidate: spares, scan enable tree marked dont_touch, metal revision 1
+     - ``ee52486``
+     - ECO GDS, SIGNOFF FAIL (electrical: scan_enable_branch_11/A at 350.6 ps of slew, at most 320), views stopped on the same pins
+     - +35.8
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 53,825
+     - 12,948
