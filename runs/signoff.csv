@@ -1,15 +1,15 @@
 name,figure,value
 tonbridge_sbr,bench_latency_cycles,12
 tonbridge_sbr,bench_output_samples_per_cycle,4
-tonbridge_sbr,cell_area_um2,6317.76
+tonbridge_sbr,cell_area_um2,6382.96
 tonbridge_sbr,core_area_um2,12904.2
 tonbridge_sbr,die_area_um2,12947.6
 tonbridge_sbr,excepted_endpoints,0
 tonbridge_sbr,exceptions,1
-tonbridge_sbr,hold_slack_ns,0.01146
+tonbridge_sbr,hold_slack_ns,0.011107
 tonbridge_sbr,period_ns,0.888
-tonbridge_sbr,power_mw,49.0306
-tonbridge_sbr,setup_slack_ns,0.030507
-tonbridge_sbr,synth_cells,49465
+tonbridge_sbr,power_mw,49.3251
+tonbridge_sbr,setup_slack_ns,0.034958
+tonbridge_sbr,synth_cells,49645
 tonbridge_sbr,timed_endpoints,16202
-tonbridge_sbr,wire_length_um,253096
+tonbridge_sbr,wire_length_um,255796
