@@ -8,9 +8,10 @@ the west, receives positions ``2k`` and ``2k+1`` of every 64-sample block of
 both converters of its tributary. Ports, registers and cycle timing are
 defined in Interface.
 
-The figures in this chapter come from ``make signoff`` on commit
-``d9d6143`` (runs, "Release 1.0"), from the sign-off command and the
-project's own scripts on the same routed database.
+The figures in this chapter come from the build of release 1.1 (runs,
+"Release 1.1"), from the sign-off command and the project's own scripts on
+the routed database of metal revision 1, except where a passage names
+release 1.0.
 
 Abutment
 --------
@@ -91,7 +92,8 @@ Clock
 
 ``clk_core`` enters at the pin 0.59 um from the southwest corner on M7. The
 tree inside the macro starts with a trunk on M6 and M7 and reaches 3,089
-flops, seven clock gates and the six clock pins of the four memories. The
+flops, 52 spare flops, seven clock gates and the six clock pins of the four
+memories. The
 chip's spine balances the instances to the pin and must allow for the
 macro's own insertion delay, which the Liberty views carry as the clock's
 latency to the registers:
@@ -103,21 +105,27 @@ latency to the registers:
      - mean arrival at the registers
      - latest arrival, macro pins included
      - skew over the flops
+     - skew with the macro pins
    * - SS
-     - 214.8 ps
-     - 246.3 ps
-     - 27.1 ps
+     - 189.7 ps
+     - 220.9 ps
+     - 37.3 ps
+     - 44.5 ps
    * - TT
-     - 168.6 ps
+     - 149.1 ps
+     - not measured
      - not measured
      - not measured
    * - FF
-     - 144.7 ps
-     - 165.5 ps
-     - 26.0 ps
+     - 128.2 ps
+     - 150.2 ps
+     - 29.7 ps
+     - 29.7 ps
 
-The port budgets count from the mean arrival, and every register on a port
-path lies within 11.6 ps of it at SS and FF.
+The memories are clocked 17 to 27 ps before the registers' mean at SS
+(Specification, section Clocking). The port budgets count from the mean
+arrival, and every register on a port path lies within 11.8 ps of it at SS
+and FF.
 
 Neighbour timing
 ----------------
@@ -131,32 +139,27 @@ arrival, meet every neighbour path. The check is ``make check-row-timing``.
 
    * - path
      - worst slack
-     - sender after its clock
-     - receiver before its next clock
+     - at
    * - eastbound setup at SS
-     - +168.6 ps
-     - 220.7 ps
-     - 471.7 ps
+     - +105.6 ps
+     - ``west_gradient_tap[1]``
    * - westbound setup at SS
-     - +148.2 ps
-     - 281.6 ps
-     - 431.2 ps
+     - +127.6 ps
+     - ``east_total_sum[6]``
    * - eastbound hold at FF
-     - +78.3 ps
-     - \-
-     - \-
+     - +69.6 ps
+     - ``west_ring_data[0]``
    * - westbound hold at FF
-     - +83.6 ps
-     - \-
-     - \-
+     - +92.1 ps
+     - ``east_total_valid``
 
 The 310 ps budgets of the two sides are each met, but their sum is not the
 period: each side keeps its inside delay within the period less the other
 side's budget. The row therefore holds only while the two inside delays add
 up to less than the period, which this check shows for the worst pair of
 paths. The clock skew between neighbours that the row tolerates is
-78.3 ps with the eastern instance's clock later than the western one's,
-bound by eastbound hold at FF, and 83.6 ps with it earlier, bound by
+69.6 ps with the eastern instance's clock later than the western one's,
+bound by eastbound hold at FF, and 92.1 ps with it earlier, bound by
 westbound hold at FF. The spine must deliver the clock to neighbours within these
 figures, less the chip's own uncertainty.
 
@@ -250,6 +253,12 @@ mode's budgets, and must change ``scan_en`` only between clock edges at least
 chains of a row are independent, so the controller can concatenate them or
 drive them in parallel.
 
+``scan_en`` drives a buffer tree of three levels that the flow plans from
+the 3,096 enable pins (3,089 scan flops and 7 clock gates): a root buffer
+beside the pin, 16 branch buffers and 128 leaf buffers of 24 or 25 pins
+each, grouped by location. The spare flops are on no chain, and their scan
+enable is tied low.
+
 Power
 -----
 
@@ -310,6 +319,49 @@ no real layout:
 Sign-off adds the specification's figure to the kit view's power for each
 memory (Specification, section Power grid).
 
+Metal revisions
+---------------
+
+The macro is built as base layers followed by metal revisions. Every
+revision after the base changes only the metal and via layers, so a chip can
+take a fix without new base masks. ``STATUS[15:12]`` reads the metal
+revision (Interface, section Registers). Each bit comes from a tie-high and
+a tie-low cell that stand side by side in the base layers, and metal joins
+the bit to one of them. The base layers read 0. Release 1.1 is metal
+revision 1, which moves bit 0 to its tie-high cell and changes nothing else,
+so firmware reads 1.
+
+The base layers hold spare cells for later fixes (Specification, section
+Spare cells). There are 52 groups of 16 cells, 832 spares in all, which is
+about 1.5% of the placed cells. Each group holds three inverters, two
+buffers, two NAND2, two NOR2, one each of AOI21, AOI22, OAI21, OAI22, an
+AO22 that serves as a multiplexer, one XOR2 and one scan flop clocked from
+the tree. The groups stand on a grid of about 16 by 16 um, so that every
+register lies within 15 um of a group, and none is in a pin band or in the
+channel beside a memory's pin edge. Their inputs are tied low through tie
+cells of their own group, and their outputs are open.
+
+A metal revision is made as follows:
+
+#. The fix is written into the RTL, with ``METAL_REVISION`` in
+   ``tonbridge_sbr`` raised by one, and the model's and the testbench's
+   revision constants with it. The RTL then describes the chip after the
+   revision, and sign-off compares the layout against it.
+#. The patch is written under ``eco/`` with the commands of
+   ``flow/eco.tcl``: ``eco_cell`` and ``eco_net`` find a cell or a net by
+   name, ``eco_connect`` and ``eco_disconnect`` move one pin, and
+   ``eco_move_driver`` moves a net from one driving pin to another. Spare
+   cells are taken off their tie net and joined to the nets of the fix, and
+   the revision bits that change move to the other cell of their pair.
+#. ``make eco ECO_PATCH=eco/NAME.tcl`` reads the routed base, saves it as
+   ``build/eco/6_base.odb``, applies the patch, and stops if any cell was
+   added, removed or moved. It then routes the touched nets globally,
+   removes every signal wire and routes again in detail within the global
+   routes, and writes the database, netlist, DEF and GDS of the revision
+   under ``build/eco``, with the slack before and after.
+#. ``make signoff`` judges that layout, with the base as the start of its
+   frozen table (base layers, pins, pin order, outline and clock tree).
+
 Hand-off views
 --------------
 
@@ -360,8 +412,11 @@ OCV and the 10% derate of the memories, so the chip sets the derate of
 ``tonbridge_sbr`` itself to 1.0. Every output has a late and an early
 clock-to-output arc, and the early arc carries ``sdf_cond : "early"``.
 
-The limits and accuracy figures below come from ``make views`` and
-``make check-model-accuracy`` run on the routed database of release 1.0.
+The pin limits in the table below come from ``make views`` on the routed
+database of release 1.0, and the accuracy figures from the build of release
+1.1. The committed views of release 1.1 set each limit at least 0.05 below
+the largest value found, and their limits span 319.40 to 319.88 ps of slew
+and 25.60 to 92.09 fF over the three corners.
 
 Pin limits
 ~~~~~~~~~~
@@ -472,12 +527,16 @@ check takes about 100 s for the three corners.
      - 4
      - 10
 
-Every arc is within the 10 ps limit at every point and corner. The table
-gives the worst error of an input arc (setup or hold) and of an output arc
-(clock-to-output) at each point, as the model's slack less the block's, so
-a negative error is pessimistic. The worst input arc is the setup of
-``west_sign[10]`` at every point except ``weak_driver``, where it is a hold
-arc (``west_sign[10]``, at TT ``west_gradient_sum[10]``).
+Every arc is within the 10 ps limit at every point and corner but two: the
+setup of ``scan_en`` at SS with the ``BUFx12f`` driver is 12.84 ps (rise)
+and 11.04 ps (fall) pessimistic. ``scan_en`` drives the root buffer of its
+tree, a ``BUFx16f`` with a large input pin, so its arrival depends more on
+the driver's edge than any other input's does. This miss stands in
+``signoff/pending``. The table gives the worst error of an input arc (setup
+or hold) and of an output arc (clock-to-output) at each point, as the
+model's slack less the block's, so a negative error is pessimistic. The
+worst input arc is the setup of ``scan_en`` at every point except
+``weak_driver``, where it is its hold.
 
 .. list-table::
    :header-rows: 1
@@ -487,25 +546,25 @@ arc (``west_sign[10]``, at TT ``west_gradient_sum[10]``).
      - TT input / output (ps)
      - FF input / output (ps)
    * - ``specification``
-     - -4.17 / 0.00
-     - -2.79 / 0.00
-     - -1.97 / 0.00
+     - -8.81 / 0.00
+     - -6.18 / 0.00
+     - -4.65 / 0.00
    * - ``half_load``
-     - -4.17 / -0.53
-     - -2.79 / -0.55
-     - -1.97 / -0.55
+     - -8.81 / -0.54
+     - -6.18 / -0.56
+     - -4.65 / -0.56
    * - ``twice_load``
-     - -4.17 / +1.26
-     - -2.79 / +1.26
-     - -1.97 / +1.26
+     - -8.81 / +1.31
+     - -6.18 / +1.32
+     - -4.65 / +1.32
    * - ``weak_driver``
-     - +1.93 / 0.00
-     - +1.35 / 0.00
-     - +1.07 / 0.00
+     - +5.71 / 0.00
+     - +4.25 / 0.00
+     - +3.33 / 0.00
    * - ``strong_driver``
-     - -5.62 / 0.00
-     - -3.60 / 0.00
-     - -2.44 / 0.00
+     - -12.84 / 0.00
+     - -8.48 / 0.00
+     - -6.14 / 0.00
 
 The clock-to-output arcs are anchored to the block's arrivals at the
 specification's loads, so their error there is zero, and the loads do not

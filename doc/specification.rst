@@ -438,8 +438,8 @@ multiplexer select, and ``BUFx2`` is the smallest buffer outside the xp
 sizes.
 
 The spares must number 1 to 2% of the placed cells, counted without taps and
-fill. 52 groups give 832 spares and 104 tie cells, which is 1.61% of the
-51,814 cells after placement and 1.54% of the 54,070 cells of the routed
+fill. 52 groups give 832 spares and 104 tie cells, which is 1.62% of the
+51,459 cells after placement and 1.55% of the 53,828 cells of the routed
 layout.
 
 Every register must lie within 15 um of the bounding box of a group,
@@ -455,8 +455,7 @@ inside a macro, gets no group. The rows are then sampled about 1 um apart,
 and a group is added beside each point that is still more than 14 um from
 one, until none is left. This gives 44 groups on the grid and 8 beside the
 macros and the south pins. The farthest sampled point lies 13.66 um from a
-group, and the farthest register 13.61 um, after placement and in the routed
-layout alike.
+group, and the farthest register 13.39 um in the routed layout.
 
 No group stands where the block's own wiring and buffers need the space:
 
@@ -517,10 +516,8 @@ short wire. The placement stops if it finds other than four cells of each.
 A check on the routed database counts the groups and the cells of each kind,
 measures the farthest register, and fails on any rule of this section.
 
-The figures of this section come from placing and routing the release 1.0
-netlist with the spares, and with four revision pairs added to its database
-because that netlist has no revision field. They change a little when the
-base layers are rebuilt.
+The figures of this section come from the build of release 1.1 (runs,
+"Release 1.1").
 
 Power grid
 ----------

@@ -169,3 +169,13 @@ ideal.
      - 0
      - 53,825
      - 12,948
+   * - Release 1.1, clean clone: base layers at metal revision 0, then metal revision 1 by ECO
+     - ``96389d0`` (flow), views from ``9d40702``, sign-off at ``97e60a6``
+     - ECO GDS, views, SIGNOFF PASS, own scripts pass but model accuracy (open)
+     - +35.0
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 53,828
+     - 12,948
