@@ -256,7 +256,9 @@ drive them in parallel.
 ``scan_en`` drives a buffer tree of three levels that the flow plans from
 the 3,096 enable pins (3,089 scan flops and 7 clock gates): a root buffer
 beside the pin, 16 branch buffers and 128 leaf buffers of 24 or 25 pins
-each, grouped by location. The spare flops are on no chain, and their scan
+each, grouped by location. The repair buffers the root net, which spans the
+die, so an enable pin lies 4 or 5 buffers from the pin. In the shift mode
+``scan_en`` has +4,059 ps of setup at SS and +65.1 ps of hold at FF. The spare flops are on no chain, and their scan
 enable is tied low.
 
 Power
