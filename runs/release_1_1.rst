@@ -217,6 +217,9 @@ The changes that matter:
      - 4.17 ps (specification's point only)
      - 12.84 ps (SS, ``BUFx12f`` driver), open
 
+.ci/run on a clean clone of ``775207a`` passed (8 passed, 0 failed, about
+19 minutes).
+
 What this run did not cover: the memories' figures rest on their
 typical-only views, the views were not used in a chip-level place and route,
 and no metal revision that uses spare cells was built.
