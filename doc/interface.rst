@@ -490,7 +490,8 @@ Registers
    * - ``0x024``
      - ``STATUS``
      - read only: ``[4:0]`` learned index (0 while unknown), ``[5]`` index
-       known, ``[11:8]`` ``TAPS``, ``[15:12]`` metal revision
+       known, ``[6]`` saturated (metal revision 2 on), ``[11:8]`` ``TAPS``,
+       ``[15:12]`` metal revision; a write clears ``[6]``
    * - ``0x025``
      - ``STEP``
      - ``[1:0]`` adaptation step, ``1 << STEP`` LSB per update
@@ -505,7 +506,19 @@ The metal revision in ``STATUS[15:12]`` is set only by the metal layers. Each
 of its bits is joined by metal to one cell of a tie-high and tie-low pair that
 the base layers hold side by side. The field reads 0 in the base layers and 1
 in this release, and it changes with every metal revision, so that firmware
-can tell the revisions of a chip apart.
+can tell the revisions of a chip apart. Metal revision 2 moves bit 0 back to
+its tie-low cell and bit 1 to its tie-high cell, so the field reads 2.
+
+From metal revision 2, ``STATUS[6]`` tells the calibration firmware that the
+recombiner clipped. It is set at the edge that registers a north output word
+with ``north_valid`` 1 in which saturation forced at least one of the four
+samples to ``0x1FF`` or ``0x200``, because its rounded sum lay above 511 or
+below -512. A sum that rounds to exactly 511 or -512 does not set it, and
+neither does a word with ``north_valid`` 0. The flag then holds until a ring
+write to ``STATUS`` is performed in this instance, addressed or broadcast and
+with any data, at the edge where such a write to a writable register would
+take effect. Reset clears it. In metal revisions 0 and 1 the bit reads 0 and
+a write to ``STATUS`` does nothing.
 
 Capture
 -------
@@ -566,6 +579,8 @@ Requests that meet
      - forwarded, not performed
    * - packet abandoned after its data flit
      - the write is still performed
+   * - saturation and a write to ``STATUS`` at one edge
+     - ``STATUS[6]`` is set, so no saturation is lost
 
 Procedures
 ----------

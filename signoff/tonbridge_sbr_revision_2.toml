@@ -1,0 +1,38 @@
+include = "signoff/tonbridge_sbr.limits.toml"
+name = "tonbridge_sbr_revision_2"
+design = "build/eco2/design.json"
+
+# metal revision 2, made by its ECO stage on the routed layout of metal revision 1, and the
+# patched RTL synthesised for equivalence
+[files]
+synth = "build/eco2/synth/tonbridge_sbr.v"
+odb = "build/eco2/6_final.odb"
+gds = "build/eco2/6_final.gds"
+
+[frozen]
+start = "build/eco/6_final.odb"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
+
+# own behavioural models: plain writes, undefined read data in cycles without a read
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tonbridge_sbr.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tonbridge_sbr.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped for SDFH and stitched into eight chains after placement"
