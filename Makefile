@@ -134,13 +134,16 @@ endef
 $(GDS_STAMP): | $(FINAL_STAMP)
 	$(call stream_gds,$(FLOW),10_gds)
 
-# sign-off from the GDS of the first metal revision: the whole command, then the project's own
-# checks; a failure of either fails the target, and both always run
+# sign-off of both metal revisions, revision 1 from its own configuration and revision 2, whose
+# layout the hand-off views and the project's own checks come from; a failure of any part fails
+# the target, and every part runs
 OWN_CHECKS ?=
 SIGNOFF_ARGS ?=
-signoff: eco views
+signoff: eco eco2 eco2-source views
 	status=0; \
 	signoff run signoff/tonbridge_sbr.toml --out build/signoff/tonbridge_sbr $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/tonbridge_sbr_revision_2.toml --out build/signoff/tonbridge_sbr_revision_2 \
+	    $(SIGNOFF_ARGS) || status=1; \
 	if [ -n "$(strip $(OWN_CHECKS))" ]; then $(MAKE) -k $(OWN_CHECKS) || status=1; fi; \
 	exit $$status
 
@@ -162,7 +165,7 @@ test-check-floorplan: place
 ci-flow: place check-constraints check-floorplan test-check-constraints test-check-floorplan
 
 clean:
-	rm -rf $(FLOW) build/synth build/eco $(KIT)
+	rm -rf $(FLOW) build/synth build/eco build/eco2 $(KIT)
 
 # continuous integration: function, row test, flow through placement, early sign-off
 .PHONY: ci
@@ -177,10 +180,12 @@ picture: place
 
 # own checks: what the signoff command does not measure
 OWN := build/own
-OWN_DB ?= build/eco/6_final.odb
+OWN_DB ?= build/eco2/6_final.odb
 OWN_SPEF ?=
-SCAN_NETLIST ?= $(wildcard build/eco/6_final.v)
+SCAN_NETLIST ?= $(wildcard build/eco2/6_final.v)
 SCAN_SOURCE := $(if $(SCAN_NETLIST),--netlist $(SCAN_NETLIST),--database $(FLOW)/5_place.odb)
+# spares that metal revision 2 uses, as its ECO stage lists them
+SPARES_USED ?= $(if $(filter build/eco2/%,$(OWN_DB)),build/eco2/reports/spares_used.txt)
 OWN_OPENROAD := openroad -no_init -threads 4 -exit
 OWN_CHECKS += check-scan check-reset-x check-slvt check-clock \
     test-check-scan test-check-reset-x test-check-slvt test-check-clock
@@ -190,7 +195,9 @@ OWN_CHECKS += check-scan check-reset-x check-slvt check-clock \
 
 check-scan: $(KIT_STAMP)
 	mkdir -p $(OWN)/logs
-	$${PYTHON_EXE:-python3} scripts/check_scan.py $(SCAN_SOURCE) 2>&1 | tee $(OWN)/logs/check_scan.log
+	$${PYTHON_EXE:-python3} scripts/check_scan.py $(SCAN_SOURCE) \
+	    $(if $(and $(SPARES_USED),$(filter build/eco2/%,$(SCAN_NETLIST))),--used-spares $(SPARES_USED)) 2>&1 \
+	    | tee $(OWN)/logs/check_scan.log
 
 check-reset-x:
 	mkdir -p $(OWN)/logs

@@ -352,3 +352,15 @@ case that calls for each.
        change of the RTL after freeze. The base layers read 0 and the first
        metal revision reads 1.
      - every testbench run (``STATUS`` read after reset), ``ring``
+   * - F2
+     - The calibration firmware sets its gains from captured frames. When the
+       recombiner clips, the frames look plausible and the gains come out
+       wrong, and no register tells the firmware that a sample was forced to
+       ``0x1FF`` or ``0x200``.
+     - serious
+     - ``STATUS[6]`` is a sticky saturation flag, set by a valid north word
+       that saturation forced and cleared by any write to ``STATUS``. It is
+       made in metal revision 2 from spare cells, and the revision field then
+       reads 2. The RTL change is a patch applied to a copy, so that the
+       committed RTL still builds revision 1, where the bit reads 0.
+     - ``saturation`` at metal revision 2, equivalence of revision 2

@@ -1,12 +1,12 @@
 PINS := build/pins
-PIN_DB ?= build/eco/6_final.odb
+PIN_DB ?= build/eco2/6_final.odb
 PIN_LEF ?= build/views/tonbridge_sbr.lef
 PIN_ORDER ?= doc/pin_order.rst
-PICTURE_DEF ?= build/eco/6_final.def
+PICTURE_DEF ?= build/eco2/6_final.def
 
 OWN_CHECKS += check-pin-match test-check-pin-match
 
-.PHONY: pin-order check-pin-match test-check-pin-match picture-routed
+.PHONY: pin-order check-pin-match test-check-pin-match picture-routed picture-nets
 
 pin-order:
 	mkdir -p $(PINS)/logs
@@ -24,3 +24,11 @@ test-check-pin-match:
 
 picture-routed:
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(PICTURE_DEF) doc/images/routed.png
+
+# wires of the nets named in PICTURE_NETS, one a line, over a faint layout, for the record of a
+# metal revision; the full picture of the same DEF goes to $(PINS)
+picture-nets:
+	test -n "$(PICTURE_NETS)" || { echo "picture-nets: give the list of nets as PICTURE_NETS=file"; exit 1; }
+	mkdir -p $(PINS)
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(PICTURE_DEF) $(PINS)/routed.png \
+	    --nets $(PICTURE_NETS) $(PICTURE_NETS_PNG)

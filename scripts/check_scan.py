@@ -161,7 +161,7 @@ class Netlist:
         raise CheckError(f"a buffer loop behind net {net}")
 
 
-def trace_chains(netlist, chains):
+def trace_chains(netlist, chains, used):
     failures = []
     traced = []
     on_chain = set()
@@ -199,7 +199,7 @@ def trace_chains(netlist, chains):
             end = None
         traced.append((order, inverted, end is not None))
     scan_flops = [name for name, (cell, _) in netlist.instances.items()
-                  if SCAN_FLOP.match(cell) and not SPARE.match(name)]
+                  if SCAN_FLOP.match(cell) and (not SPARE.match(name) or name in used)]
     off_chain = [name for name in scan_flops if name not in on_chain]
     if off_chain:
         failures.append(f"{len(off_chain)} scan flops are on no chain, among them {off_chain[:3]}")
@@ -220,10 +220,11 @@ def check_enables(netlist, scan_flops):
     return gates, failures
 
 
-def check_spare_flops(netlist):
-    # spare flops stay off the chains, with D, SI and SE on a tie-low cell
+def check_spare_flops(netlist, used):
+    # spare flops stay off the chains, with D, SI and SE on a tie-low cell, unless a metal
+    # revision took them into its logic
     spares = sorted(name for name, (cell, _) in netlist.instances.items()
-                    if SCAN_FLOP.match(cell) and SPARE.match(name))
+                    if SCAN_FLOP.match(cell) and SPARE.match(name) and name not in used)
     failures = []
     for pin in ("D", "SI", "SE"):
         wrong = []
@@ -427,6 +428,7 @@ def main():
     parser.add_argument("--extra", type=int, default=96, help="cycles beyond the longest chain")
     parser.add_argument("--timeout", type=int, default=1200)
     parser.add_argument("--period", type=int, default=10000, help="shift clock period in ps")
+    parser.add_argument("--used-spares", help="spare cells that a metal revision uses, one a line")
     arguments = parser.parse_args()
     os.chdir(ROOT)
     os.makedirs(arguments.build, exist_ok=True)
@@ -478,14 +480,24 @@ def main():
         chains = len([name for name in ports if name.startswith("scan_in[")])
         if chains == 0 or chains != len([name for name in ports if name.startswith("scan_out[")]):
             raise CheckError("the netlist has no matching scan_in and scan_out ports")
-        traced, scan_flops, trace_failures = trace_chains(netlist, chains)
+        used = set()
+        if arguments.used_spares:
+            with open(arguments.used_spares) as handle:
+                used = {line.strip() for line in handle if line.strip()}
+        for name in sorted(used):
+            if name not in netlist.instances:
+                failures.append(f"used spare {name} is not in the netlist")
+        used_flops = sorted(name for name in used if name in netlist.instances
+                            and SCAN_FLOP.match(netlist.instances[name][0]))
+        traced, scan_flops, trace_failures = trace_chains(netlist, chains, used)
         failures += trace_failures
         gates, enable_failures = check_enables(netlist, scan_flops)
         failures += enable_failures
-        spares, spare_failures = check_spare_flops(netlist)
+        spares, spare_failures = check_spare_flops(netlist, used)
         failures += spare_failures
         print(f"spare flops: {len(spares)} off the chains"
-              + (", D, SI and SE tied low" if spares and not spare_failures else ""))
+              + (", D, SI and SE tied low" if spares and not spare_failures else "")
+              + (f"; used and on a chain: {' '.join(used_flops)}" if used_flops else ""))
 
         lengths = [len(order) for order, _, _ in traced]
         source = arguments.netlist or f"netlist written from {arguments.database}"

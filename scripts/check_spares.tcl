@@ -23,6 +23,23 @@ set pin_band_gap 3.0
 set pin_channel_depth 6.0
 set register_pattern {^(DFF|SDF|DHL|DLL|ICG)}
 
+# spares that a metal revision took into its logic, one name a line
+set used {}
+if {[info exists ::env(CHECK_SPARES_USED)]} {
+    if {![file readable $::env(CHECK_SPARES_USED)]} {
+        puts "FAIL no list of used spares $::env(CHECK_SPARES_USED)"
+        puts "check_spares: 1 failures (not run)"
+        exit 1
+    }
+    set channel [open $::env(CHECK_SPARES_USED)]
+    foreach line [split [read $channel] "\n"] {
+        if {[string trim $line] ne ""} {
+            dict set used [string trim $line] 1
+        }
+    }
+    close $channel
+}
+
 set failures {}
 set failure_count 0
 proc fail {message {count 1}} {
@@ -179,10 +196,20 @@ set untouched {}
 set open_inputs {}
 set loaded_outputs {}
 set clocks {}
+set unused_outputs {}
+set tied_inputs {}
+set left {}
+set used_found {}
 dict for {number entries} $groups {
     foreach entry $entries {
         lassign $entry kind inst
         set name [$inst getName]
+        set in_use [dict exists $used $name]
+        if {$in_use} {
+            dict set used_found $name 1
+        } else {
+            dict incr left $kind
+        }
         if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
             lappend unfixed "$name is [$inst getPlacementStatus], not fixed"
         }
@@ -203,7 +230,10 @@ dict for {number entries} $groups {
                     }
                     continue
                 }
-                if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+                set loaded [expr {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])}]
+                if {$in_use && !$loaded} {
+                    lappend unused_outputs "$pin of a used spare drives no load"
+                } elseif {!$in_use && $loaded} {
                     lappend loaded_outputs "$pin drives [$net getName], which has a load"
                 }
             } elseif {$kind eq "flop" && [$mterm getName] eq "CLK"} {
@@ -211,13 +241,22 @@ dict for {number entries} $groups {
                 if {$source ne "clk_core"} {
                     lappend clocks "$pin is not clocked from clk_core through the tree ([expr {$source eq "" ? "open" : $source}])"
                 }
+            } elseif {$in_use} {
+                if {$net eq "NULL" || [tie_driver $net] ne ""} {
+                    lappend tied_inputs "$pin of a used spare is [expr {$net eq "NULL" ? "open" : "on a tie net"}]"
+                }
             } elseif {[tie_driver $net] ne $spare_tie} {
                 lappend open_inputs "$pin is on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not a tie-low net"
             }
         }
     }
 }
-foreach messages [list $unfixed $untouched $open_inputs $loaded_outputs $clocks] {
+foreach name [dict keys $used] {
+    if {![dict exists $used_found $name]} {
+        lappend unused_outputs "used spare $name is no spare cell of the layout"
+    }
+}
+foreach messages [list $unfixed $untouched $open_inputs $loaded_outputs $clocks $unused_outputs $tied_inputs] {
     listed $messages
 }
 
@@ -386,5 +425,12 @@ set summary [format "%s: %d groups, %d spare cells (%.2f%% of %d placed cells), 
 if {$farthest >= 0} {
     append summary [format "; farthest of %d registers %s um (Manhattan, to the group's box) from group %02d (%s)" \
         [llength $registers] [microns $farthest] $farthest_group $farthest_name]
+}
+if {[dict size $used]} {
+    set kinds {}
+    foreach {kind master count} $spare_mix {
+        lappend kinds "$kind [expr {[dict exists $left $kind] ? [dict get $left $kind] : 0}]"
+    }
+    append summary "; [dict size $used_found] used by metal revisions, left: [join $kinds {, }]"
 }
 finish $summary

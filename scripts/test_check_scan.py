@@ -17,6 +17,7 @@ CASES = {
     "broken_chain": r"FAIL chain \d+: 0 scan inputs or outputs follow",
     "fast_enable_change": r"FAIL scan_en changed 2 times between edges under 11 functional periods apart",
     "spare_enable_untied": r"FAIL 1 spare flops have SE not tied low, among them spare_\w+ \(scan_en\)",
+    "used_spare_off_chain": r"FAIL 1 scan flops are on no chain, among them \['spare_g00_flop_0'\]",
 }
 
 
@@ -77,7 +78,7 @@ def damage(case, text):
         return reconnect(text, r"ICG\w+", "SE", "1'b0", busiest_gate(text))
     if case == "stopped_clock":
         return reconnect(text, r"SDFH\w+", "CLK", "1'b0", middle)
-    if case == "fast_enable_change":
+    if case in ("fast_enable_change", "used_spare_off_chain"):
         return text
     if case == "spare_enable_untied":
         return reconnect(text, r"SDFH\w+", "SE", "scan_en", spare=True)
@@ -94,9 +95,15 @@ def run(case, netlist):
     with open(bad, "w") as handle:
         handle.write(damage(case, text))
     # the good netlist, shifted with a clock of 10 functional periods
-    period = ["--period", "8880"] if case == "fast_enable_change" else []
+    extra = ["--period", "8880"] if case == "fast_enable_change" else []
+    # a spare flop said to be used by a metal revision, though no chain holds it
+    if case == "used_spare_off_chain":
+        used = os.path.join(BAD, f"scan_{case}.txt")
+        with open(used, "w") as handle:
+            handle.write("spare_g00_flop_0\n")
+        extra = ["--used-spares", used]
     result = subprocess.run([sys.executable, "scripts/check_scan.py", "--netlist", bad,
-                             "--build", os.path.join(BAD, f"scan_{case}")] + period, capture_output=True, text=True)
+                             "--build", os.path.join(BAD, f"scan_{case}")] + extra, capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
 

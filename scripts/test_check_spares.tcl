@@ -12,6 +12,15 @@ set cases {
     missing_revision_cell {FAIL 3 metal revision cells of TIEHIx1_ASAP7_75t_L, not 4}
     untied_flop {FAIL spare_g20_flop_0/SE is on .*, not a tie-low net}
     missing_database {FAIL no database}
+    used_spare_unconnected {FAIL spare_g15_nand2_0/A of a used spare is on a tie net}
+    used_spare_unknown {FAIL used spare spare_g99_inv_0 is no spare cell of the layout}
+    used_list_missing {FAIL no list of used spares}
+}
+
+# lists of used spares that the undamaged database contradicts
+set used_lists {
+    used_spare_unconnected spare_g15_nand2_0
+    used_spare_unknown spare_g99_inv_0
 }
 
 proc group_numbers {} {
@@ -212,14 +221,28 @@ if {[info exists ::env(BAD_CASE)]} {
 set failures 0
 dict for {case expected} $cases {
     file delete $bad_dir/spares_$case.odb
-    if {$case ne "missing_database"} {
-        set ::env(BAD_CASE) $case
-        exec openroad -no_init -exit scripts/test_check_spares.tcl >@ stdout 2>@ stderr
-        unset ::env(BAD_CASE)
+    if {[string match used_* $case]} {
+        file mkdir $bad_dir
+        set list_file $bad_dir/spares_$case.txt
+        file delete $list_file
+        if {[dict exists $used_lists $case]} {
+            set channel [open $list_file w]
+            puts $channel [dict get $used_lists $case]
+            close $channel
+        }
+        set ::env(CHECK_SPARES_USED) $list_file
+        set ::env(CHECK_DB) $source_db
+    } else {
+        if {$case ne "missing_database"} {
+            set ::env(BAD_CASE) $case
+            exec openroad -no_init -exit scripts/test_check_spares.tcl >@ stdout 2>@ stderr
+            unset ::env(BAD_CASE)
+        }
+        set ::env(CHECK_DB) $bad_dir/spares_$case.odb
     }
-    set ::env(CHECK_DB) $bad_dir/spares_$case.odb
     set status [catch {exec openroad -no_init -exit scripts/check_spares.tcl 2>@1} output]
     unset ::env(CHECK_DB)
+    unset -nocomplain ::env(CHECK_SPARES_USED)
     if {$status && [regexp $expected $output]} {
         puts "$case: the check fails as it must"
         foreach line [lrange [regexp -all -inline -line {^FAIL .*$} $output] 0 2] {

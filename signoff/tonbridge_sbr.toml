@@ -34,12 +34,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped for SDFH and stitched into eight chains after placement"
-
-# hand-off views, committed under views/ and rebuilt by make views
-[[rebuilt]]
-committed = "views/tonbridge_sbr.lef"
-built = "build/views/tonbridge_sbr.lef"
-
-[[rebuilt]]
-committed = "views/tonbridge_sbr_*.lib"
-built = "build/views/tonbridge_sbr_*.lib"
