@@ -85,31 +85,43 @@ set write_index_c [gate [spare g19 nand2_1] {Y status_write_index_c} \
     [list A [driven_net {u_config_ring.write_a_index\[4\]$_DFFE_PP_} QN] B [driven_net {u_config_ring.write_a_index\[3\]$_DFFE_PP_} QN]]]
 set write_index_status [gate [spare g19 nor2_1] {Y status_write_index} [list A $write_index_b B $write_index_c]]
 
-# data flit of a write packet that this instance performs
+# data flit of a write packet that this instance performs, on an address that allows it
 set data_flit [driven_net _59681_ Y]
 set targeted [driven_net _59683_ Y]
 set broadcast_pending [driven_net _62459_ Y]
 set opcode_0 [driven_net _59684_ Y]
 set opcode_1 [driven_net _62456_ Y]
-set pending_fire [driven_net _62448_ Y]
+set write_b_valid [driven_net _62472_ Y]
 set data_flit_n [gate [spare g29 nand2_1] {Y status_data_flit_n} [list A $data_flit B $targeted]]
 set write_flit [gate [spare g29 nor2_0] {Y status_write_flit} [list A $data_flit_n B $broadcast_pending]]
 set write_packet [gate [spare g29 nor2_1] {Y status_write_packet} [list A $opcode_0 B $opcode_1]]
-set not_write_packet [gate [spare g29 inv_0] {Y status_not_write_packet} [list A $write_packet]]
+set write_allowed [driven_net _66520_ Y]
+set not_allowed_write [gate [spare g29 oai22_0] {Y status_not_allowed_write} \
+    [list A1 $write_packet A2 $write_packet B1 $write_allowed B2 $write_allowed]]
 set addressed_n [gate [spare g24 nand2_0] {Y status_write_addressed_n} [list A $write_index_status B $write_flit]]
 
 # flag register: set wins over a write to STATUS, reset clears it
 set flag [spare g24 flop_0]
 set flag_n [eco_new_net saturated_n]
 eco_connect $flag QN $flag_n
-set hold_broadcast [gate [spare g29 aoi21_0] {Y saturation_hold_broadcast} [list A1 $pending_fire A2 $pending_status B $flag_n]]
-set hold_n [gate [spare g29 oai21_0] {Y saturation_hold_n} [list A1 $addressed_n A2 $not_write_packet B $hold_broadcast]]
+set hold_broadcast [gate [spare g29 aoi21_0] {Y saturation_hold_broadcast} [list A1 $write_b_valid A2 $pending_status B $flag_n]]
+set hold_n [gate [spare g29 oai21_0] {Y saturation_hold_n} [list A1 $addressed_n A2 $not_allowed_write B $hold_broadcast]]
 set reset [driven_net {u_config_ring.reset_n$_DFF_P_} QN]
 set next [gate [spare g24 aoi21_0] {Y saturation_next} [list A1 $not_clipped A2 $hold_n B $reset]]
 eco_connect $flag D $next
 
-# read data bit 6 of STATUS: the old value, or the flag when STATUS is read
+# STATUS becomes writable: write_allowed also loads 1 from an address flit of STATUS
 set selected_n [gate [spare g24 nand2_1] {Y status_selected_n} [list A [driven_net _59696_ Y] B [driven_net _59674_ Y]]]
+set allowed_next [driven_net _66524_ Y]
+set allowed_base [eco_new_net write_allowed_next_base]
+eco_connect [existing_cell _66524_] Y $allowed_base
+set allowed_base_n [gate [spare g24 inv_0] {Y write_allowed_next_base_n} [list A $allowed_base]]
+eco_connect [spare g24 oai21_0] A1 $selected_n
+eco_connect [spare g24 oai21_0] A2 [driven_net _60130_ Y]
+eco_connect [spare g24 oai21_0] B $allowed_base_n
+eco_connect [spare g24 oai21_0] Y $allowed_next
+
+# read data bit 6 of STATUS: the old value, or the flag when STATUS is read
 set read_targeted_n [gate [spare g29 nand2_0] {Y status_read_targeted_n} [list A [driven_net _60135_ Y] B [driven_net _59685_ Y]]]
 set status_read [gate [spare g24 nor2_0] {Y status_read} [list A $selected_n B $read_targeted_n]]
 set readable [gate [spare g24 nor2_1] {Y saturation_readable} [list A [driven_net _59607_ Y] B $flag_n]]

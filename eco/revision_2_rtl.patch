@@ -1,6 +1,6 @@
 diff -ru a/rtl/sbr_config_ring.sv b/rtl/sbr_config_ring.sv
 --- a/rtl/sbr_config_ring.sv	2026-12-24 23:23:17.467512539 +0000
-+++ b/rtl/sbr_config_ring.sv	2026-12-24 23:23:22.647411024 +0000
++++ b/rtl/sbr_config_ring.sv	2026-12-24 23:59:38.867304056 +0000
 @@ -1,5 +1,6 @@
  module sbr_config_ring #(
 -  parameter int TAPS = 5
@@ -26,7 +26,17 @@ diff -ru a/rtl/sbr_config_ring.sv b/rtl/sbr_config_ring.sv
  
    // flit register of the parser
    always_ff @(posedge clk) begin
-@@ -200,7 +204,7 @@
+@@ -186,7 +190,8 @@
+   assign tap_space = register_space && !register_index[5];
+   assign control_space = register_space && register_index[5];
+   assign tap_present = (register_index[2:0] < 3'(TAPS));
+-  assign control_writable = (register_index[4:2] == 3'd0) || (register_index[4:0] == 5'h05);
++  assign control_writable = (register_index[4:2] == 3'd0) || (register_index[4:0] == 5'h05)
++                         || ((METAL_REVISION >= 4'd2) && (register_index[4:0] == 5'h04));
+   assign writable = (tap_space && tap_present) || (control_space && control_writable);
+   assign tap_extended = {{6{tap_read_value[9]}}, tap_read_value};
+ 
+@@ -200,7 +205,7 @@
          SKEW1_ADDRESS: register_value = {10'd0, skew1};
          MODE_ADDRESS: register_value = {12'd0, enable, run, east_end, west_end};
          CAPTURE_ADDRESS: register_value = {13'd0, capture_done, capture_running, capture_armed};
@@ -35,15 +45,13 @@ diff -ru a/rtl/sbr_config_ring.sv b/rtl/sbr_config_ring.sv
          STEP_ADDRESS: register_value = {14'd0, step};
          default: register_value = 16'd0;
        endcase
-@@ -302,6 +306,27 @@
+@@ -302,6 +307,25 @@
    assign mode_data = hit_b_mode ? write_b_data[3:0] : write_a_data[3:0];
    assign step_data = hit_b_step ? write_b_data[1:0] : write_a_data[1:0];
  
-+  // A write to STATUS, addressed or broadcast, counts at the edge where a writable register
-+  // would take it. STATUS itself is not writable, so write_allowed plays no part.
-+  assign status_write = (data_flit && write_packet && targeted && !(packet_broadcast && pending_valid)
-+                         && (write_index == STATUS_ADDRESS))
-+                     || (pending_fire && (pending_index == STATUS_ADDRESS));
++  // any write to STATUS clears the saturation flag
++  assign status_write = (write_a_valid && (write_a_index == STATUS_ADDRESS))
++                     || (write_b_valid && (write_b_index == STATUS_ADDRESS));
 +
 +  // saturation flag of metal revision 2, where a set wins over a clear at one edge
 +  if (METAL_REVISION >= 4'd2) begin : saturation_flag

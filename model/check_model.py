@@ -1,11 +1,12 @@
-"""Self-check of the reference model: butterfly extremes, STATUS fields and adaptation against leakage in a row."""
+"""Self-check of the reference model: butterfly extremes, STATUS fields, the saturation flag and adaptation against
+leakage in a row."""
 
 import random
 import sys
 
 import tonbridge as tb
 from row_cases import SETTLED_STEPS
-from stimulus import Case, word_of
+from stimulus import Case, PlannedBlocks, clipping_taps, word_of
 
 
 def check_butterfly():
@@ -28,7 +29,7 @@ def check_butterfly():
 
 def check_extremes():
     pairs = [(-128, 127), (127, -128), (-128, -128), (127, 127)]
-    case = Case("extremes", 5, 1, "")
+    case = Case("extremes", 5, 1, tb.METAL_REVISION, "")
     case.south = lambda edge: {"south_path0_sample": word_of([pairs[edge % 4][0], pairs[edge % 4][1]]),
                                "south_path1_sample": word_of([pairs[edge % 4][1], pairs[edge % 4][0]]),
                                "south_frame": 0}
@@ -50,7 +51,7 @@ def check_extremes():
 
 def check_status():
     for taps in range(3, 8):
-        case = Case("status", taps, taps, "")
+        case = Case("status", taps, taps, tb.METAL_REVISION, "")
         case.start()
         case.write(tb.REGISTER_STATUS, 0xFFFF)
         case.read(tb.REGISTER_STATUS, flag="status_check")
@@ -70,6 +71,127 @@ def check_status():
     base = tb.Instance(5, metal_revision=0)
     assert base.read_register(tb.REGISTER_STATUS) >> 12 == 0, "the base layers read a metal revision"
     print("STATUS metal revision 1 and TAPS for TAPS = 3 to 7, through writes and resets: pass")
+
+
+def flag_case(revision, seed, taps=7):
+    """An enabled instance with clipping taps and planned traffic."""
+    case = Case("flag", taps, seed, revision, "")
+    table = clipping_taps(case.rng, taps)
+    traffic = PlannedBlocks(case, table)
+    case.start()
+    for fir, row in enumerate(table):
+        for tap, value in enumerate(row):
+            case.write(8 * fir + tap, value & 0x3FF)
+    case.drain(8)
+    return case, traffic
+
+
+def performed(case, address, data, count=0, broadcast=0):
+    """Send a write once the ring is idle; returns the edge at which an addressed or broadcast write acts."""
+    case.drain()
+    edge = case.edge + 3 + count
+    case.write(address, data, count=count, broadcast=broadcast)
+    case.drain(2 + count)
+    return edge
+
+
+def status_responses(case):
+    """STATUS[6] in each read response flagged status_check."""
+    return [(out["east_ring_data"] >> 6) & 1 for _, out, flags in case.lines if flags.get("status_check")]
+
+
+def check_saturation():
+    case, traffic = flag_case(tb.SATURATION_REVISION, 11)
+    flags = case.saturated
+    rng = case.rng
+
+    def clip(wanted, hide=()):
+        case.drain()
+        edge = case.edge + 16
+        traffic.plan(edge, wanted, hide)
+        case.until(edge + 1)
+        return edge
+
+    # set at the edge of the word by each sample past each end, and not by a sum that rounds to 511 or -512
+    for sample in range(4):
+        for name in ("above edge", "below edge", "far above", "far below"):
+            edge = clip({sample: name})
+            assert flags[edge - 1] == 0 and flags[edge] == 1, f"sample {sample} {name} does not set STATUS[6]"
+            clear = performed(case, tb.REGISTER_STATUS, rng.getrandbits(16))
+            assert flags[clear - 1] == 1 and flags[clear] == 0, "an addressed write does not clear STATUS[6]"
+        for name in ("top edge", "bottom edge", "top", "bottom"):
+            edge = clip({sample: name})
+            assert flags[edge] == 0, f"sample {sample} at {name} of the range sets STATUS[6]"
+
+    # not set by a word with north_valid 0
+    for field in range(tb.fields_for(case.taps)):
+        edge = clip({0: "far above", 1: "far below", 2: "far above", 3: "far below"}, hide=(field,))
+        assert flags[edge] == 0, f"a clipping word with west field {field} invalid sets STATUS[6]"
+    disable = performed(case, tb.REGISTER_MODE, 0x00)
+    edge = clip({1: "far above"})
+    performed(case, tb.REGISTER_MODE, 0x08)
+    assert edge - 9 >= disable and flags[edge] == 0, "a clipping word of a disabled instance sets STATUS[6]"
+
+    # held through reads, other writes, untargeted writes and a broadcast write refused while one is pending
+    edge = clip({2: "above"})
+    case.read(tb.REGISTER_STATUS, flag="status_check")
+    for address in (tb.REGISTER_STEP, 0x064, 0x0824, 0x8024, 0x0424, 0x0026):
+        case.write(address, rng.getrandbits(16))
+    case.write(tb.REGISTER_STATUS, 0, count=3)
+    case.send(tb.packet(tb.WRITE, tb.REGISTER_STATUS, 0)[:2])
+    case.write(tb.REGISTER_STEP, 1, count=9, broadcast=1)
+    case.write(tb.REGISTER_STATUS, 0, broadcast=1)
+    case.drain(300)
+    case.read(tb.REGISTER_STATUS, flag="status_check")
+    case.drain()
+    assert all(flags[edge:]), "STATUS[6] does not hold"
+    assert status_responses(case)[-2:] == [1, 1], "a STATUS read does not return the flag"
+
+    # cleared by a broadcast write at the edge that performs it, and by a packet abandoned after its data flit
+    for count in (0, 3):
+        clear = performed(case, tb.REGISTER_STATUS, rng.getrandbits(16), count=count, broadcast=1)
+        assert flags[clear - 1] == 1 and flags[clear] == 0, f"a broadcast write with count {count} does not clear"
+        clip({3: "below"})
+    case.drain()
+    clear = case.edge + 3
+    case.send(tb.packet(tb.WRITE, tb.REGISTER_STATUS, 0x1234)[:3])
+    case.read(tb.REGISTER_STATUS, flag="status_check")
+    case.drain()
+    assert flags[clear - 1] == 1 and flags[clear] == 0 and status_responses(case)[-1] == 0, "abandoned write"
+
+    # a set and a clear at one edge leave it set, a set one edge before the clear does not
+    for before, offset in ((1, 0), (0, 0), (0, -1), (1, -1)):
+        if before:
+            clip({0: "far below"})
+        else:
+            performed(case, tb.REGISTER_STATUS, 0)
+        case.drain()
+        clear = case.edge + 16
+        traffic.plan(clear + offset, {rng.randrange(4): "far above"})
+        case.until(clear - 3)
+        case.write(tb.REGISTER_STATUS, rng.getrandbits(16))
+        case.drain(2)
+        assert flags[clear] == int(offset == 0), f"set {offset} cycles from a clear, flag {before} before"
+
+    # reset clears it
+    clip({1: "below"})
+    start = case.edge
+    case.reset(1)
+    case.run(4)
+    assert flags[start + 1] == 1 and flags[start + 2] == 0, "a reset does not clear STATUS[6]"
+
+    # metal revisions 0 and 1 neither set it nor read it
+    for revision in (0, 1):
+        case, traffic = flag_case(revision, 12)
+        traffic.plan(case.edge + 16, {0: "far above", 1: "far below"})
+        case.run(20)
+        case.read(tb.REGISTER_STATUS, flag="status_check")
+        case.write(tb.REGISTER_STATUS, 0xFFFF)
+        case.read(tb.REGISTER_STATUS, flag="status_check")
+        case.drain()
+        assert not any(case.saturated) and status_responses(case) == [0, 0, 0], f"metal revision {revision} flags"
+    print("STATUS[6]: set by each sample past each end and not at 511 or -512, not by invalid words, held, "
+          "cleared by each kind of write, set over a clear at one edge, cleared by reset, absent before revision 2: pass")
 
 
 def run_row(leak_into_lower, leak_into_upper, cycles, seed):
@@ -150,6 +272,7 @@ def main():
     check_butterfly()
     check_extremes()
     check_status()
+    check_saturation()
     check_adaptation(0.1, 0.1)
     check_adaptation(0.2, 0.0)
     print("model self-check: pass")

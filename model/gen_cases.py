@@ -1,4 +1,5 @@
-"""Writes the testbench cases of tonbridge_sbr into tests/cases/, and the row cases where asked."""
+"""Writes the testbench cases of tonbridge_sbr into tests/cases/, or tests/cases/revision_N for another metal
+revision, and the row cases where asked."""
 
 import argparse
 import re
@@ -6,7 +7,7 @@ import pathlib
 import sys
 
 import tonbridge as tb
-from stimulus import Case, check_bench_layout, word_of
+from stimulus import Case, PlannedBlocks, check_bench_layout, clipping_taps, word_of
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
@@ -34,8 +35,8 @@ def flits_start_edge(case):
     return case.edge + len(case.ring)
 
 
-def workload(taps, seed):
-    case = Case("workload", taps, seed, "sustained traffic at skew 0, throughput and latency")
+def workload(taps, seed, revision):
+    case = Case("workload", taps, seed, revision, "sustained traffic at skew 0, throughput and latency")
     rng = case.rng
     case.start()
     lower = [0x0F4, 0x01C, -0x012, 0x009, -0x005, 0x003, -0x002][:taps]
@@ -93,8 +94,8 @@ def workload(taps, seed):
     return case
 
 
-def skew(taps, seed):
-    case = Case("skew", taps, seed, "skew writes, saturation, read-back, alignment and changes in traffic")
+def skew(taps, seed, revision):
+    case = Case("skew", taps, seed, revision, "skew writes, saturation, read-back, alignment and changes in traffic")
     case.start()
     for path, register in ((0, tb.REGISTER_SKEW0), (1, tb.REGISTER_SKEW1)):
         for value in (0, 60, 61, 63, 37):
@@ -131,8 +132,8 @@ def skew(taps, seed):
     return case
 
 
-def extremes(taps, seed):
-    case = Case("extremes", taps, seed, "butterfly extremes, saturation and rounding ties")
+def extremes(taps, seed, revision):
+    case = Case("extremes", taps, seed, revision, "butterfly extremes, saturation and rounding ties")
     rng = case.rng
     case.start()
 
@@ -191,8 +192,8 @@ def extremes(taps, seed):
     return case
 
 
-def capture(taps, seed):
-    case = Case("capture", taps, seed, "capture arming, frames, state and data reads at the edges of a capture")
+def capture(taps, seed, revision):
+    case = Case("capture", taps, seed, revision, "capture arming, frames, state and data reads at the edges of a capture")
     rng = case.rng
     case.start()
     case.frames = set()
@@ -290,8 +291,8 @@ def capture(taps, seed):
     return case
 
 
-def valid_after_reset(taps, seed):
-    case = Case("valid", taps, seed, "valid bits after reset, skew 60 and enable, with west fields valid and invalid")
+def valid_after_reset(taps, seed, revision):
+    case = Case("valid", taps, seed, revision, "valid bits after reset, skew 60 and enable, with west fields valid and invalid")
     rng = case.rng
     case.start()
     case.write(tb.REGISTER_SKEW0, 60)
@@ -340,8 +341,8 @@ def valid_after_reset(taps, seed):
     return case
 
 
-def resets(taps, seed):
-    case = Case("resets", taps, seed, "resets from a random start, at the minimum length, in traffic and in transfers")
+def resets(taps, seed, revision):
+    case = Case("resets", taps, seed, revision, "resets from a random start, at the minimum length, in traffic and in transfers")
     rng = case.rng
     adapted = 2 * taps - 1
 
@@ -467,8 +468,8 @@ def resets(taps, seed):
     return case
 
 
-def ring(taps, seed):
-    case = Case("ring", taps, seed, "ring packets: every register, counts, broadcasts, gaps and abandoned packets")
+def ring(taps, seed, revision):
+    case = Case("ring", taps, seed, revision, "ring packets: every register, counts, broadcasts, gaps and abandoned packets")
     rng = case.rng
     case.start()
     case.write(tb.REGISTER_STEP, 3)
@@ -629,8 +630,8 @@ def ring(taps, seed):
     return case
 
 
-def chain(taps, seed):
-    case = Case("chain", taps, seed, "gradient chain and totals of an inner instance: index, hold, updates and steps")
+def chain(taps, seed, revision):
+    case = Case("chain", taps, seed, revision, "gradient chain and totals of an inner instance: index, hold, updates and steps")
     rng = case.rng
     case.start()
     adapted = 2 * taps - 1
@@ -752,8 +753,8 @@ def chain(taps, seed):
     return case
 
 
-def ends(taps, seed):
-    case = Case("ends", taps, seed, "a row of one, a west end and an east end alone: words in rotation, run, stop, "
+def ends(taps, seed, revision):
+    case = Case("ends", taps, seed, revision, "a row of one, a west end and an east end alone: words in rotation, run, stop, "
                 "steps, and west end and index changes under totals")
     rng = case.rng
     case.start()
@@ -841,8 +842,8 @@ def ends(taps, seed):
     return case
 
 
-def soak(taps, seed):
-    case = Case("soak", taps, seed, "constrained random traffic, ring packets and resets for an inner instance")
+def soak(taps, seed, revision):
+    case = Case("soak", taps, seed, revision, "constrained random traffic, ring packets and resets for an inner instance")
     rng = case.rng
     case.start()
     adapted = 2 * taps - 1
@@ -901,6 +902,261 @@ def soak(taps, seed):
     return case
 
 
+def saturation(taps, seed, revision):
+    case = Case("saturation", taps, seed, revision, "STATUS[6]: clipping of each sample both ways, sums at 511 and "
+                "-512, invalid words, hold, every kind of clear, a set and a clear at one edge, and resets")
+    rng = case.rng
+    fields = tb.fields_for(taps)
+    table = clipping_taps(rng, taps)
+    traffic = PlannedBlocks(case, table)
+    plan = traffic.plan
+
+    # what the case must show
+    expected = []
+
+    def expect(edge, flag):
+        expected.append((edge, flag))
+
+    def later(cycles):
+        """An edge that many cycles after the ring is idle."""
+        case.drain()
+        return case.edge + cycles
+
+    def probe(edge):
+        """A STATUS read whose address flit is registered at edge."""
+        case.drain()
+        case.until(edge - 1)
+        case.read(tb.REGISTER_STATUS)
+
+    def write_at(edge, data, count=0, broadcast=0, address=tb.REGISTER_STATUS):
+        """A write performed at edge."""
+        case.drain()
+        case.until(edge - 3 - count)
+        case.write(address, data, count=count, broadcast=broadcast)
+
+    def clip_at(edge, wanted=None):
+        plan(edge, wanted or {rng.randrange(4): rng.choice(("above", "below", "far above", "far below"))})
+
+    def set_flag():
+        edge = later(16)
+        clip_at(edge)
+        probe(edge + 1)
+        case.drain()
+        expect(edge, 1)
+
+    def clear_flag():
+        edge = later(6)
+        write_at(edge, rng.getrandbits(16))
+        probe(edge + 2)
+        case.drain()
+        expect(edge, 0)
+
+    case.start()
+    write_taps(case, table)
+    case.run(8)
+
+    # sums that round to exactly 511 or -512
+    edge = later(16)
+    first = edge
+    for sample in range(4):
+        for name in ("top", "bottom", "top edge", "bottom edge"):
+            plan(edge, {sample: name})
+            edge += 3
+    for probe_edge in range(first - 2, edge + 4, 6):
+        probe(probe_edge)
+    case.drain()
+    expect(case.edge - 1, 0)
+
+    # each sample past each end, from a clear flag, read in the cycle before the set and in the cycle of it
+    for turn, (sample, name) in enumerate((sample, name) for name in ("above edge", "below edge", "far above",
+                                                                      "far below") for sample in range(4)):
+        edge = later(16)
+        plan(edge, {sample: name})
+        probe(edge - 1 if turn % 2 == 0 else edge)
+        probe(edge + 4)
+        case.drain()
+        expect(edge - 1, 0)
+        expect(edge, 1)
+        clear_flag()
+    edge = later(16)
+    plan(edge, {0: "far above", 1: "far below", 2: "below", 3: "above"})
+    plan(edge + 1, {1: "above", 3: "below"})
+    probe(edge)
+    case.drain()
+    expect(edge, 1)
+    clear_flag()
+
+    # clipping words with north_valid 0: a west field invalid, the instance disabled, a skew write
+    edge = later(16)
+    for field in range(fields):
+        plan(edge, {0: "far above", 1: "far below", 2: "above", 3: "below"}, hide=(field,))
+        plan(edge + 1, {field % 4: "above"}, hide=(field,))
+        edge += 4
+    probe(edge)
+    write = later(8)
+    write_at(write, 0x00, address=tb.REGISTER_MODE)
+    for aligned in range(write, write + 6):
+        plan(aligned + 9, {aligned % 4: "far above", (aligned + 1) % 4: "below"})
+    write_at(write + 6, 0x08, address=tb.REGISTER_MODE)
+    write = later(6)
+    write_at(write, 0, address=tb.REGISTER_SKEW0)
+    for aligned in range(write, write + 3):
+        plan(aligned + 9, {aligned % 4: "far below"})
+    probe(write + 13)
+    case.drain(2)
+    expect(case.edge - 1, 0)
+    set_flag()
+
+    # held through traffic, reads and writes elsewhere
+    for bit in range(6):
+        address = tb.REGISTER_STATUS ^ (1 << bit)
+        data = rng.getrandbits(16)
+        if address == tb.REGISTER_SKEW0:
+            data = 0
+        elif address < 0x020:
+            data = table[address >> 3][address & 7] & 0x3FF
+        case.write(address, data, gap=rng.choice((0, 1)))
+        case.read(tb.REGISTER_STATUS)
+        count = rng.choice((0, 2))
+        case.write(address, data, count=count, broadcast=1)
+        case.drain(count + 2)
+        case.read(tb.REGISTER_STATUS)
+    for count in (1, 7, 31):
+        case.write(tb.REGISTER_STATUS, rng.getrandbits(16), count=count)
+        case.read(tb.REGISTER_STATUS)
+    case.read(tb.REGISTER_STATUS, broadcast=1)
+    for opcode in (2, 3):
+        case.send(tb.packet(opcode, tb.REGISTER_STATUS, rng.getrandbits(16)))
+    case.send(tb.packet(tb.WRITE, tb.REGISTER_STATUS, 0)[:2])
+    case.read(tb.REGISTER_STATUS)
+    for address, count in ((tb.REGISTER_STEP, 0), (0x026, 3), (tap_address(tb.LL, 7), 2)):
+        case.write(address, rng.getrandbits(16), count=count, broadcast=1)
+        case.drain(count + 2)
+        case.read(tb.REGISTER_STATUS)
+    case.write(tb.REGISTER_STEP, 2, count=12, broadcast=1)
+    case.write(tb.REGISTER_STATUS, 0, count=0, broadcast=1)
+    case.read(tb.REGISTER_STATUS)
+    case.drain(14)
+    for _ in range(6):
+        case.run(rng.randint(20, 50))
+        case.read(tb.REGISTER_STATUS)
+    case.drain()
+    expect(case.edge - 1, 1)
+
+    # every kind of clear, each from a set flag
+    for data in (0x0000, 0xFFFF, 0x0040):
+        write = later(6)
+        write_at(write, data)
+        probe(write + 2)
+        expect(write - 1, 1)
+        expect(write, 0)
+        set_flag()
+    write = later(6)
+    write_at(write, rng.getrandbits(16), broadcast=1)
+    probe(write + 2)
+    expect(write, 0)
+    set_flag()
+    for count, read in ((3, -1), (2, 0), (31, 1)):
+        write = later(6) + count
+        write_at(write, rng.getrandbits(16), count=count, broadcast=1)
+        probe(write + read)
+        expect(write - 1, 1)
+        expect(write, 0)
+        set_flag()
+    write = later(8)
+    case.until(write - 3)
+    case.send(tb.packet(tb.WRITE, tb.REGISTER_STATUS, rng.getrandbits(16))[:3])
+    case.read(tb.REGISTER_STATUS)
+    case.drain()
+    expect(write, 0)
+    set_flag()
+    write = later(12)
+    write_at(write, 0x0011, count=4, broadcast=1)
+    case.write(tb.REGISTER_STATUS, 0x0022)
+    case.read(tb.REGISTER_STATUS)
+    case.drain()
+    expect(write - 1, 1)
+    expect(write, 0)
+    set_flag()
+    write = later(10)
+    case.until(write - 7)
+    case.write(tb.REGISTER_STATUS, rng.getrandbits(16), gap=2)
+    case.read(tb.REGISTER_STATUS)
+    case.drain()
+    expect(write - 1, 1)
+    expect(write, 0)
+
+    # a set and a clear at one edge, from a set and from a clear flag, and a set one edge before the clear
+    for flag, offset, count, broadcast in ((1, 0, 0, 0), (0, 0, 0, 0), (0, -1, 0, 0), (1, -1, 0, 0), (0, 1, 0, 0),
+                                           (0, 0, 2, 1), (1, 0, 3, 1), (0, -1, 3, 1), (0, 0, 31, 1)):
+        if flag:
+            set_flag()
+        else:
+            clear_flag()
+        write = later(16) + count
+        clip_at(write + offset)
+        write_at(write, rng.getrandbits(16), count=count, broadcast=broadcast)
+        probe(write + 4 + count if broadcast else write + 2)
+        case.drain()
+        expect(write, int(offset == 0))
+        expect(write + 1, int(offset >= 0))
+    clear_flag()
+
+    # resets with the flag set and clipping words in flight, then an access in the first cycle after each
+    for length in (1, 4, 1):
+        set_flag()
+        start = later(20)
+        for output in range(start - 6, start + length + 14):
+            plan(output, {output % 4: "far above" if output % 2 else "far below"})
+        case.until(start)
+        case.reset(length)
+        case.run(2)
+        case.read(tb.REGISTER_STATUS)
+        case.drain()
+        expect(start + 2, 0)
+        expect(case.edge - 1, 0)
+        case.write(tb.REGISTER_MODE, 0x08)
+        write_taps(case, table)
+        probe(later(2))
+        case.drain(4)
+        expect(case.edge - 1, 0)
+
+    # a set at the edge before a reset and at the edge in reset
+    for offset in (-1, 0):
+        clear_flag()
+        reset = later(16)
+        clip_at(reset + offset)
+        case.until(reset - 2)
+        case.reset(1)
+        case.run(2)
+        case.read(tb.REGISTER_STATUS)
+        case.drain()
+        expect(reset + offset, int(offset < 0))
+        expect(reset, 0)
+        case.write(tb.REGISTER_MODE, 0x08)
+        write_taps(case, table)
+
+    # addresses that differ from STATUS above bit 5 ignore writes
+    set_flag()
+    for bit in range(6, 16):
+        case.write(tb.REGISTER_STATUS ^ (1 << bit), rng.getrandbits(16), gap=rng.choice((0, 1)))
+        case.read(tb.REGISTER_STATUS)
+    case.write(tb.REGISTER_STATUS ^ 0x800, rng.getrandbits(16), count=2, broadcast=1)
+    case.drain(4)
+    case.read(tb.REGISTER_STATUS)
+    case.drain()
+    expect(case.edge - 1, 1)
+    clear_flag()
+    case.run(10)
+
+    # the case does what it says
+    wrong = [f"{case.saturated[edge]} in cycle {edge}, planned {flag}" for edge, flag in expected
+             if case.saturated[edge] != flag]
+    wrong += traffic.misses()
+    assert not wrong, "saturation case: " + "; ".join(wrong)
+    return case
+
+
 CASES = {
     "workload": workload,
     "skew": skew,
@@ -931,7 +1187,7 @@ def write_row_cases(args):
         # an exception in the model skips only its own case. A case that misses a criterion of the model still
         # writes its file, so that its bench run goes ahead.
         try:
-            case = build(args.taps, seed)
+            case = build(args.taps, seed, args.revision)
         except Exception as error:
             failed += 1
             print(f"row {name}: FAIL in the model, {type(error).__name__}: {error}")
@@ -958,7 +1214,8 @@ def rtl_taps():
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--taps", type=int, default=None, help="default: the RTL's TAPS")
-    parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
+    parser.add_argument("--revision", type=int, default=tb.METAL_REVISION, help="metal revision in STATUS[15:12]")
+    parser.add_argument("--out", default=None, help="default: tests/cases, or tests/cases/revision_N for another revision")
     parser.add_argument("--only", nargs="*", default=None)
     parser.add_argument("--events", action="store_true", help="list what the model saw in each case")
     parser.add_argument("--row", metavar="FOLDER", help="write the row cases into FOLDER instead")
@@ -967,13 +1224,19 @@ def main():
         args.taps = rtl_taps()
     if args.row:
         return write_row_cases(args)
-    out = pathlib.Path(args.out)
+    out = ROOT / "tests" / "cases"
+    if args.revision != tb.METAL_REVISION:
+        out = out / f"revision_{args.revision}"
+    out = pathlib.Path(args.out or out)
     out.mkdir(parents=True, exist_ok=True)
     check_bench_layout(ROOT / "tb" / "tonbridge_sbr_tb.sv")
-    for seed, (name, build) in enumerate(CASES.items(), start=1):
+    cases = dict(CASES)
+    if args.revision >= tb.SATURATION_REVISION:
+        cases["saturation"] = saturation
+    for seed, (name, build) in enumerate(cases.items(), start=1):
         if args.only and name not in args.only:
             continue
-        case = build(args.taps, seed)
+        case = build(args.taps, seed, args.revision)
         (out / f"{name}.hex").write_text(case.text())
         valid = sum(line[1]["north_valid"] for line in case.lines)
         print(f"{name}: {len(case.lines)} cycles, {valid} with north_valid")

@@ -47,11 +47,11 @@ def cross_taps(taps):
 
 
 class RowCase:
-    def __init__(self, name, taps, seed, comment):
+    def __init__(self, name, taps, seed, revision, comment):
         self.name = name
         self.taps = taps
         self.comment = comment
-        self.row = tb.Row(COUNT, taps)
+        self.row = tb.Row(COUNT, taps, metal_revision=revision)
         self.rng = random.Random(seed)
         self.lines = []
         self.ring = deque()
@@ -206,8 +206,8 @@ def taps_of(case, k=0):
     return [row[:] for row in case.row.instances[k].taps]
 
 
-def adaptation(taps, seed, leak, name, comment):
-    case = RowCase(name, taps, seed, comment)
+def adaptation(taps, seed, revision, leak, name, comment):
+    case = RowCase(name, taps, seed, revision, comment)
     case.start()
     case.leak = leak
     case.run(20)
@@ -242,8 +242,8 @@ def adaptation(taps, seed, leak, name, comment):
     return case
 
 
-def procedure(taps, seed):
-    case = RowCase("procedure", taps, seed, "tap writes, stop and resume, and step changes by the specified procedure")
+def procedure(taps, seed, revision):
+    case = RowCase("procedure", taps, seed, revision, "tap writes, stop and resume, and step changes by the specified procedure")
     case.start()
     case.leak = (0.1, 0.1)
     case.write(8 * tb.UL, round(-0.1 * 256) & 0x3FF, count=COUNT - 1, broadcast=1)
@@ -279,8 +279,8 @@ def procedure(taps, seed):
     return case
 
 
-def recovery(taps, seed):
-    case = RowCase("recovery", taps, seed, "reset of an inner instance in traffic, then the specified recovery")
+def recovery(taps, seed, revision):
+    case = RowCase("recovery", taps, seed, revision, "reset of an inner instance in traffic, then the specified recovery")
     case.start()
     case.leak = (0.1, 0.1)
     for k in range(COUNT):
@@ -323,8 +323,8 @@ def recovery(taps, seed):
     return case
 
 
-def neighbour_reset(taps, seed):
-    case = RowCase("neighbour", taps, seed, "reset of a neighbour at skew 60, seen in the north_valid of the receivers")
+def neighbour_reset(taps, seed, revision):
+    case = RowCase("neighbour", taps, seed, revision, "reset of a neighbour at skew 60, seen in the north_valid of the receivers")
     case.start()
     for k in range(COUNT):
         case.write(tb.REGISTER_SKEW0, 60, count=k)
@@ -343,8 +343,8 @@ def neighbour_reset(taps, seed):
     return case
 
 
-def capture_latency(taps, seed):
-    case = RowCase("capture", taps, seed, "a row capture armed by one broadcast write, and the latency of every instance")
+def capture_latency(taps, seed, revision):
+    case = RowCase("capture", taps, seed, revision, "a row capture armed by one broadcast write, and the latency of every instance")
     case.start()
 
     # one broadcast arm
@@ -377,10 +377,10 @@ def capture_latency(taps, seed):
 
 
 ROW_CASES = {
-    "adapt_mutual": lambda taps, seed: adaptation(taps, seed, (0.1, 0.1), "adapt_mutual",
-                                                  "adaptation against leakage of 0.1 each way"),
-    "adapt_one_sided": lambda taps, seed: adaptation(taps, seed, (0.2, 0.0), "adapt_one_sided",
-                                                     "adaptation against leakage of 0.2 one way and none back"),
+    "adapt_mutual": lambda taps, seed, revision: adaptation(taps, seed, revision, (0.1, 0.1), "adapt_mutual",
+                                                            "adaptation against leakage of 0.1 each way"),
+    "adapt_one_sided": lambda taps, seed, revision: adaptation(taps, seed, revision, (0.2, 0.0), "adapt_one_sided",
+                                                               "adaptation against leakage of 0.2 one way and none back"),
     "procedure": procedure,
     "recovery": recovery,
     "neighbour": neighbour_reset,

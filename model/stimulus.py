@@ -42,11 +42,11 @@ def word_of(samples):
 class Case:
     """Inputs for one run, built cycle by cycle alongside the model."""
 
-    def __init__(self, name, taps, seed, comment):
+    def __init__(self, name, taps, seed, revision, comment):
         self.name = name
         self.taps = taps
         self.comment = comment
-        self.model = tb.Instance(taps)
+        self.model = tb.Instance(taps, metal_revision=revision)
         self.rng = random.Random(seed)
         self.lines = []
         self.ring = deque()
@@ -64,6 +64,7 @@ class Case:
         self.measure = 0
         self.hold = {}
         self.outputs = None
+        self.saturated = []
 
     @property
     def edge(self):
@@ -126,6 +127,7 @@ class Case:
         inputs.update(self.hold)
         inputs.update(fixed)
         outputs = self.model.step(inputs)
+        self.saturated.append(self.model.saturated)
         flags["measure"] = self.measure
         self.lines.append((inputs, outputs, flags))
         self.outputs = outputs
@@ -200,6 +202,138 @@ class Case:
         rows.append(f"{pack(LINE_FIELDS, {'tag': END_LINE}):0{width}x}")
         assert len(rows) - 1 <= DEPTH, f"{self.name} has {len(rows) - 1} lines, more than {DEPTH}"
         return "\n".join(rows) + "\n"
+
+
+# north samples in units of 2^-8, where a sum rounds past 511 from 511.5 up and past -512 from -512.5 down
+TOP = 511 * 256
+BOTTOM = -512 * 256
+SAMPLE_RANGES = {
+    "inside": (-480 * 256, 480 * 256),
+    "above": (TOP + 128, TOP + 200),
+    "below": (BOTTOM - 200, BOTTOM - 128),
+    "above edge": (TOP + 128, TOP + 128),
+    "below edge": (BOTTOM - 128, BOTTOM - 128),
+    "far above": (600 * 256, 900 * 256),
+    "far below": (-900 * 256, -600 * 256),
+    "top": (TOP + 64, TOP + 127),
+    "bottom": (BOTTOM - 127, BOTTOM - 64),
+    "top edge": (TOP + 127, TOP + 127),
+    "bottom edge": (BOTTOM - 127, BOTTOM - 127),
+}
+
+
+def clipping_taps(rng, taps):
+    """Taps with which one sample alone can be driven past either end of the range."""
+    assert taps >= 5, "one sample alone reaches past the range only with TAPS of 5 or more"
+
+    # the middle taps give the gain and the end taps, at 2^-8, the fine steps
+    table = [[rng.choice((1, -1)) * rng.randint(0x100, 0x1FF) for _ in range(taps)] for _ in range(4)]
+    for tap in (0, taps - 1):
+        for fir, value in ((tb.LL, 1), (tb.LU, 0), (tb.UL, 0), (tb.UU, 1)):
+            table[fir][tap] = value
+    return table
+
+
+def solve_block(rng, table, fields, wanted):
+    """Path words of a block, by slot, whose four north samples fall in the named ranges (inside by default).
+    A random walk over the sample bytes keeps every step that brings the samples no further from their ranges."""
+    slots = [0] + [-1 - field for field in range(fields)]
+    ranges = [SAMPLE_RANGES[wanted.get(sample, "inside")] for sample in range(4)]
+    keys = [(slot, index) for slot in slots for index in range(4)]
+
+    def evaluate(samples):
+        words = {slot: (word_of([samples[slot, 0], samples[slot, 1]]), word_of([samples[slot, 2], samples[slot, 3]]))
+                 for slot in slots}
+        values = tb.recombine(tb.filter_words(table, words))
+        return sum(max(0, low - value, value - high) for value, (low, high) in zip(values, ranges)), words
+
+    for _ in range(40):
+        samples = {key: rng.randint(-16, 16) for key in keys}
+        distance, words = evaluate(samples)
+        for _ in range(4000):
+            if distance == 0:
+                return words
+            key = rng.choice(keys)
+            old = samples[key]
+            samples[key] = max(-128, min(127, old + rng.choice((-1, 1, -2, 2, -5, 5, -17, 17, -60, 60))))
+            trial, trial_words = evaluate(samples)
+            if trial <= distance:
+                distance, words = trial, trial_words
+            else:
+                samples[key] = old
+    raise AssertionError(f"no block with samples {wanted}")
+
+
+class PlannedBlocks:
+    """Traffic at skew 0 by block: the own word and the west fields of the block whose aligned word is in cycle a,
+    small unless planned."""
+
+    def __init__(self, case, table):
+        self.case = case
+        self.table = table
+        self.fields = tb.fields_for(case.taps)
+        self.blocks = {}
+        self.planned = {}
+        self.hidden = {}
+        case.south = self.south
+        case.west = self.west
+
+    def block(self, aligned):
+        rng = self.case.rng
+        if aligned not in self.blocks:
+            while True:
+                words = {slot: (word_of([rng.randint(-6, 6) for _ in range(2)]),
+                                word_of([rng.randint(-6, 6) for _ in range(2)])) for slot in range(-self.fields, 1)}
+                values = tb.recombine(tb.filter_words(self.table, words))
+                if all(abs(value) < 400 * 256 for value in values):
+                    break
+            self.blocks[aligned] = words
+        return self.blocks[aligned]
+
+    def plan(self, edge, wanted, hide=()):
+        """The block whose word is registered on north_sample at edge, with samples in the named ranges and the
+        west fields in hide marked invalid."""
+        aligned = edge - 9
+        assert aligned - 3 >= self.case.edge and aligned not in self.blocks, (edge, self.case.edge)
+        self.blocks[aligned] = solve_block(self.case.rng, self.table, self.fields, wanted)
+        self.planned[aligned] = wanted
+        if hide:
+            self.hidden[aligned] = hide
+
+    def south(self, edge):
+        path0, path1 = self.block(edge + 3)[0]
+        return {"south_path0_sample": path0, "south_path1_sample": path1, "south_frame": 0}
+
+    def west(self, edge):
+        rng = self.case.rng
+        words = [0, 0]
+        valid = 7
+        for field in range(3):
+            aligned = edge - 1 - field
+            if field < self.fields:
+                pair = self.block(aligned)[-1 - field]
+                if field in self.hidden.get(aligned, ()):
+                    valid &= ~(1 << field)
+            else:
+                pair = (rng.getrandbits(16), rng.getrandbits(16))
+            for path in (0, 1):
+                words[path] |= pair[path] << (16 * field)
+        return {"west_overlap_path0": words[0], "west_overlap_path1": words[1], "west_overlap_valid": valid,
+                "west_sign": rng.getrandbits(12), "west_sign_valid": 7}
+
+    def misses(self):
+        """Planned blocks whose samples, as the model computed them, left their ranges. Blocks that the model did
+        not filter with the planned taps are passed over."""
+        model = self.case.model
+        misses = []
+        for aligned, wanted in self.planned.items():
+            if model.aligned[aligned] is None or model.taps_history[aligned + tb.TAP_CYCLE] != self.table:
+                continue
+            for sample, value in enumerate(model.sums(aligned)):
+                low, high = SAMPLE_RANGES[wanted.get(sample, "inside")]
+                if not low <= value <= high:
+                    misses.append(f"block {aligned}, sample {sample} is {value}, planned {wanted}")
+        return misses
 
 
 def check_bench_layout(path):

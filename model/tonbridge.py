@@ -21,6 +21,9 @@ GRADIENT_RESET_FIRST = 1
 # metal revision in STATUS[15:12], which the base layers alone read as 0
 METAL_REVISION = 1
 
+# first metal revision with the saturation flag in STATUS[6]
+SATURATION_REVISION = 2
+
 INPUTS = (
     ("rst_core_n", 1), ("south_path0_sample", 16), ("south_path1_sample", 16), ("south_frame", 1),
     ("scan_en", 1), ("scan_in", 8),
@@ -53,16 +56,50 @@ def byte(word, index):
     return signed(word >> (8 * index), 8)
 
 
-def round_saturate(value):
+def round_half_away(value):
     magnitude = (abs(value) + 128) >> 8
-    result = magnitude if value >= 0 else -magnitude
-    return max(-512, min(511, result))
+    return magnitude if value >= 0 else -magnitude
+
+
+def round_saturate(value):
+    return max(-512, min(511, round_half_away(value)))
+
+
+def clipped(value):
+    """Whether saturation forces the sample, as against a sum that rounds to exactly 511 or -512."""
+    return not -512 <= round_half_away(value) <= 511
 
 
 def butterfly(p0, p1, odd):
     lower = (p0 + p1) >> 1
     upper = ((p1 - p0) if odd else (p0 - p1)) >> 1
     return lower, upper
+
+
+def filter_words(taps, words):
+    """(yL, yU) at the even and the odd own position, in units of 2^-8, from the path words of a block by slot:
+    0 for the own word and -1 - f for west field f."""
+    lower = {}
+    upper = {}
+    for slot, (path0, path1) in words.items():
+        for half in (0, 1):
+            position = 2 * slot + half
+            lower[position], upper[position] = butterfly(byte(path0, half), byte(path1, half), half)
+    result = []
+    for position in (0, 1):
+        low = 0
+        up = 0
+        for j in range(len(taps[LL])):
+            low += taps[LL][j] * lower[position - j] + taps[LU][j] * upper[position - j]
+            up += taps[UL][j] * lower[position - j] + taps[UU][j] * upper[position - j]
+        result.extend((low, up))
+    return tuple(result)
+
+
+def recombine(result):
+    """The four north samples of a filter result, before rounding."""
+    low0, up0, low1, up1 = result
+    return low0 + up0, low0 - up0, low1 + up1, low1 - up1
 
 
 def fields_for(taps):
@@ -137,6 +174,8 @@ class Instance:
         self.rotation = 0
         self.index = None
         self.index_before = (0, 0)
+        self.saturated = 0
+        self.status_written = None
 
     def count(self, event):
         self.events[event] = self.events.get(event, 0) + 1
@@ -170,7 +209,9 @@ class Instance:
             return self.capture_state
         if address == REGISTER_STATUS:
             known, index = self.index_now()
-            return self.metal_revision << 12 | self.taps_count << 8 | known << 5 | index
+            if self.saturated:
+                self.count("STATUS read with the flag set")
+            return self.metal_revision << 12 | self.taps_count << 8 | self.saturated << 6 | known << 5 | index
         if address == REGISTER_STEP:
             return self.step_shift
         if CAPTURE_BASE <= address <= CAPTURE_END:
@@ -206,6 +247,11 @@ class Instance:
             self.enable = (data >> 3) & 1
         elif address == REGISTER_STEP:
             self.step_shift = data & 3
+        elif address == REGISTER_STATUS:
+            if self.metal_revision >= SATURATION_REVISION:
+                self.count("saturation flag cleared" if self.saturated else "STATUS written with the flag clear")
+                self.saturated = 0
+                self.status_written = e
         elif address == REGISTER_CAPTURE and data & 1:
             if self.capture_state in (IDLE, DONE):
                 self.capture_state = ARMED
@@ -235,6 +281,8 @@ class Instance:
         return outputs
 
     def step_reset(self):
+        if self.saturated:
+            self.count("saturation flag cleared by a reset")
         self.reset_control()
         self.taps_history.append([row[:] for row in self.taps])
         self.aligned.append(None)
@@ -356,12 +404,26 @@ class Instance:
         outputs = {name: 0 for name, _ in OUTPUTS}
         outputs["dc"] = dc
         if north_valid:
-            low0, up0, low1, up1 = result
             packed = 0
-            for slot, value in enumerate((low0 + up0, low0 - up0, low1 + up1, low1 - up1)):
+            clipping = False
+            for slot, value in enumerate(recombine(result)):
                 packed |= (round_saturate(value) & 0x3FF) << (10 * slot)
+                if clipped(value):
+                    clipping = True
+                    self.count(f"sample {slot} clipped {'above' if value > 0 else 'below'}")
+                elif abs(round_half_away(value)) in (511, 512):
+                    self.count(f"sample {slot} at {round_half_away(value)} without clipping")
             outputs["north_sample"] = packed
             outputs["north_valid"] = 1
+
+            # a set wins over a clear by a STATUS write at the same edge
+            if clipping and self.metal_revision >= SATURATION_REVISION:
+                if self.status_written == e:
+                    self.count("saturation and a STATUS write at one edge")
+                self.count("saturation while flagged" if self.saturated else "saturation flag set")
+                self.saturated = 1
+        elif block >= 0 and self.aligned[block] is not None and any(map(clipped, self.sums(block))):
+            self.count("clipping word without north_valid")
         (west0, west1), west_valid = self.west_overlap[e]
         own0, own1 = aligned if aligned is not None else (0, 0)
         outputs["east_overlap_path0"] = own0 | (west0 & 0xFFFFFFFF) << 16
@@ -472,26 +534,15 @@ class Instance:
 
     def filter(self, block):
         """(yL, yU) at the even and the odd own position of a block, in units of 2^-8."""
-        taps = self.taps_history[block + self.tap_cycle]
         words = {0: tuple(self.aligned[block])}
         for field in range(self.fields):
             (west0, west1), _ = self.west_overlap[block + 1 + field]
             words[-1 - field] = ((west0 >> (16 * field)) & 0xFFFF, (west1 >> (16 * field)) & 0xFFFF)
-        lower = {}
-        upper = {}
-        for slot, (path0, path1) in words.items():
-            for half in (0, 1):
-                position = 2 * slot + half
-                lower[position], upper[position] = butterfly(byte(path0, half), byte(path1, half), half)
-        result = []
-        for position in (0, 1):
-            low = 0
-            up = 0
-            for j in range(self.taps_count):
-                low += taps[LL][j] * lower[position - j] + taps[LU][j] * upper[position - j]
-                up += taps[UL][j] * lower[position - j] + taps[UU][j] * upper[position - j]
-            result.extend((low, up))
-        return tuple(result)
+        return filter_words(self.taps_history[block + self.tap_cycle], words)
+
+    def sums(self, block):
+        """The four unrounded samples of a block, valid or not."""
+        return recombine(self.filter(block))
 
     @staticmethod
     def sign_field(result):

@@ -25,10 +25,12 @@ step() {
   fi
 }
 
-# committed cases equal what their generator writes
+# committed cases equal what their generator writes, for metal revision 1 and, in their own folder, 2
 cases_current() {
   rm -rf build/ci/cases
-  python3 model/gen_cases.py --out build/ci/cases && diff -r -q tests/cases build/ci/cases
+  python3 model/gen_cases.py --out build/ci/cases \
+    && python3 model/gen_cases.py --revision 2 --out build/ci/cases/revision_2 \
+    && diff -r -q tests/cases build/ci/cases
 }
 
 step cases cases_current

@@ -8,7 +8,7 @@ module row_tb;
   localparam logic [3:0] NORMAL_LINE = 4'hA;
   localparam logic [3:0] END_LINE = 4'hE;
   localparam int LATENCY = 12;
-  localparam logic [3:0] METAL_REVISION = 4'd1;
+  parameter logic [3:0] METAL_REVISION = 4'd1;
 
   typedef struct packed {
     logic        control_known;

@@ -3,9 +3,21 @@ set -u
 export PYTHONDONTWRITEBYTECODE=1
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="$root/build/bench/row"
-cases="$build/cases"
 cd "$root" || exit 1
+
+# metal revision 1 from the committed RTL, or ROW_REVISION=2 from the patched copy of make eco2-source
+revision=${ROW_REVISION:-1}
+design=design.json
+build="$root/build/bench/row"
+if [ "$revision" != 1 ]; then
+  design=build/eco$revision/design.json
+  build="$root/build/bench/row_revision_$revision"
+  if [ ! -f "$design" ]; then
+    echo "no $design for metal revision $revision"
+    exit 1
+  fi
+fi
+cases="$build/cases"
 mkdir -p "$cases"
 
 # every case by default, or the ones named on the command line
@@ -40,18 +52,22 @@ for case in $selected; do
     wait -n
   done
   (
-    python3 model/gen_cases.py --row "$cases" --only "$case" > "$build/$case.model.log" 2>&1
+    python3 model/gen_cases.py --row "$cases" --revision "$revision" --only "$case" > "$build/$case.model.log" 2>&1
     echo $? > "$build/$case.model.rc"
   ) &
 done
 wait
 
-# design files in the order that design.json gives, else every file of rtl/
-sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
+# design files in the order that the design description gives, else every file of rtl/ at metal revision 1
+sources=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design" 2>/dev/null)
+if [ -z "$sources" ]; then
+  [ "$revision" = 1 ] || { echo "no design files in $design"; exit 1; }
+  sources=$(ls rtl/*.sv)
+fi
 built=1
 if ! verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-MODDUP -Wno-TIMESCALEMOD --x-initial unique --x-assign unique --Mdir "$build/obj" \
-    --top-module row_tb -o row_bench $sources models/*.sv tests/row/ICGx1_ASAP7_75t_L.sv \
+    --top-module row_tb -GMETAL_REVISION="$revision" -o row_bench $sources models/*.sv tests/row/ICGx1_ASAP7_75t_L.sv \
     tests/row/TIEHIx1_ASAP7_75t_L.sv tests/row/TIELOx1_ASAP7_75t_L.sv tests/row/row_tb.sv \
     > "$build/build.log" 2>&1; then
   grep -m 5 '%Error' "$build/build.log"
