@@ -245,7 +245,18 @@ set_input_transition 0 [all_inputs]
 set_load 0 [all_outputs]
 read_spef $spef
 
-# clock, derates and input drivers of the constraints
+# Each input gets the range of its load, its wire and pins, besides the largest, which is all that
+# write_timing_model gives. The kit's pins are lighter in the early analysis (1.62 against 2.26 fF
+# on a BUFx16f), and without the range the chip's driver would reach a hold check too late.
+set input_loads {}
+dict for {name pins} $port_nets {
+    if {[get_property [get_ports $name] direction] eq "input"} {
+        set net [[[sta::find_pin $name] term] net]
+        dict set input_loads $name [lmap side {min max} {sta::capacitance_sta_ui [$net capacitance $scene $side]}]
+    }
+}
+
+# clock and derates of the constraints
 # clk_core gets no driving cell, because write_timing_model would count its delay into every arc.
 set period 888
 set late 1.05
@@ -257,7 +268,6 @@ set_timing_derate -late $late -cell_delay -net_delay
 set typical_only [get_lib_cells {*/fakeregfile_64x64 */fakeram7_256x32}]
 set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late 1.10 -cell_delay $typical_only
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 
 # port timing with the derates
 # It is measured ahead of write_timing_model, which sets the derates, port delays and loads
@@ -272,8 +282,7 @@ proc finite {value} {
     expr {[string is double -strict $value] && abs($value) < 1e20}
 }
 
-# margins of the inputs and arrivals at the outputs, read on the ports' pins, since a port has
-# no arrival property
+# ports' pins, since a port has no arrival property
 set port_pins {}
 set iterator [[sta::top_instance] pin_iterator]
 while {[$iterator has_next]} {
@@ -281,27 +290,48 @@ while {[$iterator has_next]} {
     dict set port_pins [get_full_name $pin] $pin
 }
 $iterator finish
-set margins {}
-set arrivals {}
+set data_inputs {}
 foreach port [get_ports -filter "direction == input"] {
     set name [get_full_name $port]
-    if {$name eq "clk_core"} {
-        continue
+    if {$name ne "clk_core"} {
+        lappend data_inputs $name
     }
-    set pin [dict get $port_pins $name]
-    foreach edge {rise fall} {
-        set slack [get_property $pin slack_max_$edge]
-        set arrival [get_property $pin arrival_max_$edge]
-        if {[finite $slack] && [finite $arrival]} {
-            dict set margins $name setup $edge [expr {$period - $slack - $arrival}]
-        }
-        set slack [get_property $pin slack_min_$edge]
-        set arrival [get_property $pin arrival_min_$edge]
-        if {[finite $slack] && [finite $arrival]} {
-            dict set margins $name hold $edge [expr {$arrival - $slack}]
+}
+
+# setup and hold margins of each input at every pair of its own slew and the clock pin's slew
+# The inputs get plain edges here and no driving cell, because a driving cell's delay lands in the
+# margin and the chip would count it a second time with its own driver.
+set transitions {5 10 20 40 80 160 320}
+set margins {}
+set grid_started [clock milliseconds]
+foreach clock_slew $transitions {
+    set_input_transition $clock_slew [get_ports clk_core]
+    foreach data_slew $transitions {
+        set_input_transition $data_slew [all_inputs -no_clocks]
+        foreach name $data_inputs {
+            set pin [dict get $port_pins $name]
+            foreach edge {rise fall} {
+                set slack [get_property $pin slack_max_$edge]
+                set arrival [get_property $pin arrival_max_$edge]
+                if {[finite $slack] && [finite $arrival]} {
+                    dict set margins $name setup $edge $data_slew $clock_slew [expr {$period - $slack - $arrival}]
+                }
+                set slack [get_property $pin slack_min_$edge]
+                set arrival [get_property $pin arrival_min_$edge]
+                if {[finite $slack] && [finite $arrival]} {
+                    dict set margins $name hold $edge $data_slew $clock_slew [expr {$arrival - $slack}]
+                }
+            }
         }
     }
 }
+set_input_transition 0 [all_inputs]
+puts [format "setup and hold of %d inputs at %d slew pairs in %.1f s" [llength $data_inputs] \
+    [expr {[llength $transitions] ** 2}] [expr {([clock milliseconds] - $grid_started) / 1000.0}]]
+
+# arrivals at the outputs, with the specification's input driver
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set arrivals {}
 foreach port [get_ports -filter "direction == output"] {
     set name [get_full_name $port]
     set load [expr {[string match {[we][ae]st_*} $name] ? $side_load : $other_load}]
@@ -352,10 +382,32 @@ proc numbers {text} {
     lmap value [split $text ,] {string trim $value}
 }
 
-# The model's checks become the derated margins, since the top's cell derate never reaches a
-# check. Each clock-to-output arc becomes a late and an early arc, both anchored to the derated
-# arrival at the specification's load; the early one carries an sdf_cond, because the timer keeps
-# one of two otherwise equal arcs.
+# values of one check table, a row for each slew of the input and a column for each slew of the
+# clock pin, as the template orders them
+proc check_values {pin check edge indent} {
+    global margins transitions
+    if {![dict exists $margins $pin $check $edge]} {
+        error "$pin has a $check arc for $edge in the model but no $check path"
+    }
+    set rows {}
+    foreach data_slew $transitions {
+        set row {}
+        foreach clock_slew $transitions {
+            if {![dict exists $margins $pin $check $edge $data_slew $clock_slew]} {
+                error "$pin has no $check path for $edge at $data_slew ps on the pin and $clock_slew ps on the clock"
+            }
+            lappend row [format %.5f [dict get $margins $pin $check $edge $data_slew $clock_slew]]
+        }
+        lappend rows "$indent  \"[join $row {, }]\""
+    }
+    dict set margins $pin $check $edge written
+    return "${indent}values ( \\\n[join $rows ", \\\n"] \\\n${indent});"
+}
+
+# The model's checks become tables of the derated margins, since the top's cell derate never
+# reaches a check. Each clock-to-output arc becomes a late and an early arc, both anchored to the
+# derated arrival at the specification's load; the early one carries an sdf_cond, because the timer
+# keeps one of two otherwise equal arcs.
 proc rewrite_timing {pin direction capacitance lines} {
     global margins arrivals late early
     set type ""
@@ -369,13 +421,10 @@ proc rewrite_timing {pin direction capacitance lines} {
         set written {}
         set edge ""
         foreach line $lines {
-            if {[regexp {(rise|fall)_constraint\(scalar\)} $line -> edge]} {
+            if {[regexp {^(\s*)(rise|fall)_constraint\(scalar\) \{$} $line -> indent edge]} {
+                set line "${indent}${edge}_constraint(check_template) \{"
             } elseif {$edge ne "" && [regexp {^(\s*)values\("[^"]*"\);$} $line -> indent]} {
-                if {![dict exists $margins $pin $check $edge]} {
-                    error "$pin has a $check arc for $edge in the model but no $check path"
-                }
-                set line [format {%svalues("%.5f");} $indent [dict get $margins $pin $check $edge]]
-                dict set margins $pin $check $edge written
+                set line [check_values $pin $check $edge $indent]
                 set edge ""
             } elseif {[regexp {_constraint\(} $line]} {
                 error "$pin has a $check table that is not scalar"
@@ -467,6 +516,9 @@ foreach line $raw {
         dict for {name type} $supplies {
             lappend out [format {  voltage_map (%s, %s);} $name [expr {$type eq "primary_power" ? $voltage : 0}]]
         }
+        set axis [join [lmap value $transitions {format %.5f $value}] {, }]
+        lappend out "" "  lu_table_template(check_template) {" "    variable_1 : constrained_pin_transition;" \
+            "    variable_2 : related_pin_transition;" "    index_1(\"$axis\");" "    index_2(\"$axis\");" "  }"
         continue
     } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> name] && [dict exists $supplies $name]} {
         set supply $name
@@ -486,7 +538,15 @@ foreach line $raw {
         }
         dict set port_limits $pin written
         continue
-    } elseif {$pin ne "" && [regexp {^\s*capacitance : ([-0-9.eE+]+);} $line -> capacitance]} {
+    } elseif {$pin ne "" && [regexp {^(\s*)capacitance : ([-0-9.eE+]+);} $line -> indent capacitance]} {
+        if {$direction eq "input"} {
+            lappend out $line
+            foreach edge {rise fall} {
+                lappend out [format {%s%s_capacitance_range (%.4f, %.4f);} $indent $edge {*}[dict get $input_loads $pin]]
+            }
+            dict set input_loads $pin written
+            continue
+        }
     } elseif {[regexp {^\s*timing\(\) \{$} $line]} {
         set group [list $line]
         set depth 1
@@ -514,6 +574,11 @@ foreach {table kind} [list $margins check $arrivals clock-to-output] {
 dict for {name entry} $port_limits {
     if {$entry ne "written"} {
         error "$name has a limit but no pin in the model"
+    }
+}
+dict for {name entry} $input_loads {
+    if {$entry ne "written"} {
+        error "input $name has a load range but no capacitance in the model"
     }
 }
 

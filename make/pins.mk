@@ -3,6 +3,8 @@ PIN_DB ?= build/eco2/6_final.odb
 PIN_LEF ?= build/views/tonbridge_sbr.lef
 PIN_ORDER ?= doc/pin_order.rst
 PICTURE_DEF ?= build/eco2/6_final.def
+PICTURE_NETS ?=
+PICTURE_NETS_PNG ?= doc/images/revision_nets.png
 
 OWN_CHECKS += check-pin-match test-check-pin-match
 

@@ -65,9 +65,9 @@ check-views: $(VIEWS_FILES) | $(KIT_STAMP)
 	done; \
 	exit $$status ) 2>&1 | grep -v "^Warning 1212" | tee $(VIEWS)/logs/check_views.log
 
-# bad views fail the read-back: a Liberty cut short, with a pin renamed or with a pin's limit left
-# out, the project's SDC, which sources the sign-off helper, and constraints that name a missing
-# reference register
+# bad views fail the read-back: a Liberty cut short, with a pin renamed, with a pin's limit left out
+# or with single values for an input's checks, the project's SDC, which sources the sign-off helper,
+# and constraints that name a missing reference register
 test-check-views: $(VIEWS)/tonbridge_sbr_ss.lib $(VIEWS)/tonbridge_sbr.lef $(VIEWS)/tonbridge_sbr.v $(VIEWS)/tonbridge_sbr.sdc | $(KIT_STAMP)
 	mkdir -p $(VIEWS)/logs
 	tclsh scripts/test_check_views.tcl $(VIEWS) 2>&1 | tee $(VIEWS)/logs/test_check_views.log
@@ -78,7 +78,8 @@ update-views: $(VIEWS)/tonbridge_sbr.lef $(VIEWS_LIBS)
 	cp $^ views/
 
 # every port arc of each corner's Liberty against the block's own timing at that corner, with the
-# specification's driver and loads, half and twice its loads, and a weaker and a stronger driver
+# specification's driver and loads, half and twice its loads, a weaker and a stronger driver, and
+# every data input's edge at its max_transition
 check-model-accuracy: $(VIEWS_LIBS) $(VIEWS)/tonbridge_sbr.v $(VIEWS_SPEFS)
 	mkdir -p $(VIEWS)/logs
 	ACCURACY_NETLIST=$(VIEWS)/tonbridge_sbr.v ACCURACY_SPEF=$(VIEWS)/tonbridge_sbr_%CORNER%.spef \

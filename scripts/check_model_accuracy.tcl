@@ -1,13 +1,16 @@
 set tolerance 10.0
 
-# points: the specification's driver and loads, half and twice its loads, and the weakest RVT
-# buffer and the RVT buffer with the fastest edge into these pins as drivers
+# points: the specification's driver and loads, half and twice its loads, the weakest RVT buffer
+# and the RVT buffer with the fastest edge into these pins as drivers, and every data input's edge
+# at its max_transition in the Liberty under test
+# The clock's edge stays ideal at every point, as in the session that writes the views.
 set points {
     specification BUFx2_ASAP7_75t_R 4 10
     half_load BUFx2_ASAP7_75t_R 2 5
     twice_load BUFx2_ASAP7_75t_R 8 20
     weak_driver HB1xp67_ASAP7_75t_R 4 10
     strong_driver BUFx12f_ASAP7_75t_R 4 10
+    input_limit max_transition 4 10
 }
 
 # one STA session: the block as routed, or its model alone in a wrapper with the same ports, at
@@ -27,6 +30,10 @@ if {[info exists ::env(ACCURACY_ROLE)]} {
         error "unknown point $point"
     }
     set kit_corner [dict get {ss SS tt TT ff FF} $corner]
+    set liberty $::env(ACCURACY_LIBERTY)
+    set channel [open $liberty]
+    set text [read $channel]
+    close $channel
 
     if {$role eq "design"} {
         set macro_view [dict get {ss slow tt typical ff fast} $corner]
@@ -40,14 +47,10 @@ if {[info exists ::env(ACCURACY_ROLE)]} {
         link_design tonbridge_sbr
         read_spef [string map [list %CORNER% $corner] $::env(ACCURACY_SPEF)]
     } elseif {$role eq "model"} {
-        set liberty $::env(ACCURACY_LIBERTY)
         foreach lib [cell_libs R $kit_corner INVBUF] {
             read_liberty $lib
         }
         read_liberty $liberty
-        set channel [open $liberty]
-        set text [read $channel]
-        close $channel
         set singles {}
         set buses {}
         foreach {- name direction} [regexp -all -inline {\spin\("([^"]+)"\)\s*\{\s*direction : (\w+);} $text] {
@@ -97,13 +100,30 @@ if {[info exists ::env(ACCURACY_ROLE)]} {
         set_timing_derate -early 1.0 -cell_delay [get_lib_cells tonbridge_sbr/tonbridge_sbr]
         set_timing_derate -late 1.0 -cell_delay [get_lib_cells tonbridge_sbr/tonbridge_sbr]
     }
-    set_driving_cell -lib_cell $driver -pin Y [all_inputs -no_clocks]
+    # the design gets the limits of the Liberty under test as well, so that both see the same edges
+    if {$driver eq "max_transition"} {
+        set limits [regexp -all -inline {\spin\("([^"]+)"\)\s*\{\s*direction : input;\s*max_transition : ([-0-9.eE+]+);} $text]
+        set limited {}
+        foreach {- name limit} $limits {
+            dict set limited $name $limit
+        }
+        foreach port [all_inputs -no_clocks] {
+            set name [get_full_name $port]
+            if {![dict exists $limited $name]} {
+                error "$liberty gives input $name no max_transition"
+            }
+            set_input_transition [dict get $limited $name] $port
+        }
+    } else {
+        set_driving_cell -lib_cell $driver -pin Y [all_inputs -no_clocks]
+    }
     set_load $side_load [get_ports -filter "direction == output" {west_* east_*}]
     set_load $other_load [get_ports -filter "direction == output" {north_* scan_out*}]
     set_input_delay 0 -clock clk_core [all_inputs -no_clocks]
     set_output_delay 0 -clock clk_core [all_outputs]
 
-    # slack of every port at each edge: setup and hold of an input, late and early clock-to-output
+    # slack and slew of every port at each edge: setup and hold of an input, late and early
+    # clock-to-output
     set channel [open $output w]
     set iterator [[sta::top_instance] pin_iterator]
     while {[$iterator has_next]} {
@@ -119,7 +139,8 @@ if {[info exists ::env(ACCURACY_ROLE)]} {
                 if {![string is double -strict $slack] || abs($slack) > 1e20} {
                     set slack none
                 }
-                puts $channel [join [list $name $direction $check $edge $slack] \t]
+                set slew [get_property $pin slew_${side}_$edge]
+                puts $channel [join [list $name $direction $check $edge $slack $slew] \t]
             }
         }
     }
@@ -145,7 +166,7 @@ proc fail {message} {
     incr failures
 }
 
-# {port {check {edge slack}}} with direction under the key "direction"
+# {port {check {edge {slack slew}}}} with direction under the key "direction"
 proc read_timing {file} {
     if {![file exists $file]} {
         fail "no timing written to $file"
@@ -161,14 +182,15 @@ proc read_timing {file} {
     set timing {}
     foreach line [lrange $lines 0 end-1] {
         set fields [split $line \t]
-        lassign $fields port direction check edge slack
-        if {[llength $fields] != 5 || $direction ni {input output} || $check ni {setup hold late early}
-            || $edge ni {rise fall} || ($slack ne "none" && ![string is double -strict $slack])} {
+        lassign $fields port direction check edge slack slew
+        if {[llength $fields] != 6 || $direction ni {input output} || $check ni {setup hold late early}
+            || $edge ni {rise fall} || ($slack ne "none" && ![string is double -strict $slack])
+            || ![string is double -strict $slew]} {
             fail "$file: unparsed line '$line'"
             continue
         }
         dict set timing $port direction $direction
-        dict set timing $port $check $edge $slack
+        dict set timing $port $check $edge [list $slack $slew]
     }
     if {![dict size $timing]} {
         fail "$file holds no port"
@@ -212,6 +234,7 @@ proc run_sessions {jobs} {
 # the models of every point first, then the design at the corners whose models read
 set jobs {}
 set corners {}
+set libraries {}
 foreach view $corner_views {
     lassign [split $view :] corner liberty
     if {![file exists $liberty]} {
@@ -219,6 +242,7 @@ foreach view $corner_views {
         continue
     }
     lappend corners $corner
+    dict set libraries $corner $liberty
     foreach {point driver side other} $points {
         lappend jobs [list model $corner $point $work_dir/model_${corner}_$point.tsv [list ACCURACY_LIBERTY $liberty]]
     }
@@ -232,7 +256,8 @@ foreach corner $corners {
     set models [dict values [dict get $timing model $corner]]
     if {[lsearch -exact $models {}] < 0} {
         foreach {point driver side other} $points {
-            lappend jobs [list design $corner $point $work_dir/design_${corner}_$point.tsv {}]
+            lappend jobs [list design $corner $point $work_dir/design_${corner}_$point.tsv \
+                [list ACCURACY_LIBERTY [dict get $libraries $corner]]]
         }
     }
 }
@@ -268,8 +293,8 @@ foreach corner $corners {
                     continue
                 }
                 foreach edge {rise fall} {
-                    set expected [dict get $entries $check $edge]
-                    set found [dict get $model $port $check $edge]
+                    lassign [dict get $entries $check $edge] expected design_slew
+                    lassign [dict get $model $port $check $edge] found model_slew
                     set arc "$port $check $edge"
                     if {$expected eq "none" && $found eq "none"} {
                         fail "$where: $arc has no arc in the design or the model"
@@ -287,8 +312,8 @@ foreach corner $corners {
                         }
                         if {abs($error) > $tolerance} {
                             incr over
-                            fail [format "%s: %s is %+.1f ps off (slack %.1f in the design, %.1f in the model)" \
-                                $where $arc $error $expected $found]
+                            fail [format "%s: %s is %+.1f ps off (slack %.1f in the design, %.1f in the model; slew at the pin %.1f and %.1f ps)" \
+                                $where $arc $error $expected $found $design_slew $model_slew]
                         }
                     }
                 }

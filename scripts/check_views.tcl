@@ -23,8 +23,8 @@ foreach variable {CHECK_FILE CHECK_LEF CHECK_NETLIST} {
     }
 }
 
-# a model: it reads, every pin of the LEF has its arcs, two clock-to-output arcs on an output, and
-# its slew or load limit
+# a model: it reads, every pin of the LEF has its arcs, setup and hold tables over both slews on an
+# input, two clock-to-output arcs on an output, and its slew or load limit
 if {$view eq "liberty"} {
     set liberty $::env(CHECK_FILE)
     sta::redirect_string_begin
@@ -57,19 +57,86 @@ if {$view eq "liberty"} {
         dict incr arcs "[[$arc_set to] name] [$arc_set role]"
     }
 
-    # limits of each pin, read from the text, since the timer keeps them out of reach
+    # limits of each pin and the shape of its check tables, read from the text, since the timer
+    # keeps them out of reach
     set channel [open $liberty]
     set pin ""
     set limits {}
+    set templates {}
+    set template ""
+    set check ""
+    set table ""
+    set tables {}
     foreach line [split [read $channel] \n] {
-        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+        if {[regexp {^\s*lu_table_template\((\w+)\)} $line -> template]} {
+            dict set templates $template {}
+        } elseif {$template ne "" && [regexp {^\s*(variable_\d|index_\d)\s*(?::|\()\s*"?([^";)]*)} $line -> key value]} {
+            dict set templates $template $key [string trim $value]
+        } elseif {$template ne "" && [regexp {^\s*\}} $line]} {
+            set template ""
+        } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
         } elseif {[regexp {^\s*bus\(} $line]} {
             set pin ""
         } elseif {$pin ne "" && [regexp {^\s*(max_transition|max_capacitance) : ([^;]*);} $line -> kind value]} {
             dict set limits $pin $kind $value
+        } elseif {$pin ne "" && [regexp {^\s*timing\(\)} $line]} {
+            set check ""
+        } elseif {$pin ne "" && [regexp {^\s*timing_type : (setup|hold)_rising;} $line -> check]} {
+        } elseif {$check ne "" && [regexp {^\s*(rise|fall)_constraint\((\w+)\)} $line -> edge name]} {
+            set table "$pin $check $edge"
+            dict set tables $table [list $name {}]
+        } elseif {$table ne "" && [regexp {^\s*\}} $line]} {
+            set table ""
+        } elseif {$table ne "" && ![regexp {^\s*index_} $line]} {
+            foreach row [regexp -all -inline {"[^"]*"} $line] {
+                lassign [dict get $tables $table] name columns
+                dict set tables $table [list $name [concat $columns [llength [split $row ,]]]]
+            }
         }
     }
     close $channel
+
+    # a check must follow the input's edge and the clock's, so it is a full table over both
+    proc check_table {name role edge} {
+        global tables templates
+        set where "input $name $role ${edge}_constraint"
+        if {![dict exists $tables "$name $role $edge"]} {
+            fail "$where is missing"
+            return
+        }
+        lassign [dict get $tables "$name $role $edge"] template columns
+        if {$template eq "scalar"} {
+            fail "$where is scalar, not a table over both transitions"
+            return
+        }
+        if {![dict exists $templates $template]} {
+            fail "$where names no template of the library ($template)"
+            return
+        }
+        set shape [dict get $templates $template]
+        set variables {}
+        foreach key {variable_1 variable_2 variable_3} {
+            if {[dict exists $shape $key]} {
+                lappend variables [dict get $shape $key]
+            }
+        }
+        set variables [lsort $variables]
+        if {$variables ne {constrained_pin_transition related_pin_transition}} {
+            fail "$where is a table over [join $variables { and }], not over both transitions"
+            return
+        }
+        foreach key {index_1 index_2} {
+            if {![dict exists $shape $key]} {
+                fail "$where: template $template has no $key"
+                return
+            }
+        }
+        set rows [llength [split [dict get $shape index_1] ,]]
+        set width [llength [split [dict get $shape index_2] ,]]
+        if {$rows < 2 || $width < 2 || [llength $columns] != $rows || [lsort -unique $columns] != $width} {
+            fail "$where has rows of [join $columns {, }] values, not $rows rows of $width as its template"
+        }
+    }
 
     set model_pins {}
     foreach pin [get_lib_pins tonbridge_sbr/tonbridge_sbr/*] {
@@ -97,6 +164,9 @@ if {$view eq "liberty"} {
                 if {![dict exists $arcs "$name $role"]} {
                     fail "input $name has no $role arc"
                 }
+                foreach edge {rise fall} {
+                    check_table $name $role $edge
+                }
             }
         } elseif {$direction eq "output"} {
             set count [expr {[dict exists $arcs "$name Reg Clk to Q"] ? [dict get $arcs "$name Reg Clk to Q"] : 0}]
@@ -116,7 +186,7 @@ if {$view eq "liberty"} {
             fail "$liberty pin $name is not in the LEF"
         }
     }
-    puts "$liberty: [llength $model_pins] pins, [dict size $arcs] arc groups, [dict size $limits] pins with a limit"
+    puts "$liberty: [llength $model_pins] pins, [dict size $arcs] arc groups, [dict size $tables] check tables, [dict size $limits] pins with a limit"
     finish $liberty
 }
 

@@ -27,8 +27,17 @@ GROUPS = [
 OTHER = 0xd0d0d0
 MACRO = 0x505050
 PIN_EDGE = 0xffd700
+SPARE = 0x66ff00
+REVISION = 0xff00ff
 CLOCK_LAYER = [label for label, _, _, _ in GROUPS].index("clock")
-OTHER_LAYER, MACRO_LAYER, PIN_EDGE_LAYER, INK_LAYER = range(len(GROUPS), len(GROUPS) + 4)
+OTHER_LAYER, MACRO_LAYER, PIN_EDGE_LAYER, SPARE_LAYER, REVISION_LAYER, INK_LAYER = \
+    range(len(GROUPS), len(GROUPS) + 6)
+
+# the picture of chosen nets: a faint layout, and the nets' wires by layer
+FAINT_CELL = 0xededed
+FAINT_MACRO = 0xd8d8d8
+WIRE_COLOURS = {"M1": 0x9467bd, "M2": 0x1f77b4, "M3": 0xd62728, "M4": 0x2ca02c, "M5": 0xff7f0e,
+                "M6": 0x17becf, "M7": 0x8c564b}
 
 # drawing sizes in um
 BAR_GAP = 0.6
@@ -38,8 +47,13 @@ BAR_MIN = 1.2
 EDGE_STRIPE = 1.0
 CLOCK_WIDTH = 0.8
 CLOCK_LEVELS = 5
+SPARE_FRAME = 0.4
+SPARE_MARGIN = 0.6
+REVISION_MARK = 2.0
+WIRE_WIDTH = 0.5
 TEXT_HEIGHT = 2.8
 IMAGE_WIDTH = 300
+NETS_IMAGE_WIDTH = 600
 
 
 def read_lefs():
@@ -140,16 +154,17 @@ def clock_nets(connections, masters):
 
 
 def wire_paths(route, width):
-    """Routed segments of one net as paths; vias and patches are left out."""
+    """Routed segments of one net as layer and path; vias and patches are left out."""
     paths = []
     for statement in re.split(r"\b(?:ROUTED|NEW)\b", route)[1:]:
+        layer = statement.split()[0]
         points = []
         for point in re.findall(r"\( ([-\d*]+) ([-\d*]+)(?: -?\d+)? \)", statement.split(" RECT ")[0]):
             x = points[-1].x if point[0] == "*" else int(point[0])
             y = points[-1].y if point[1] == "*" else int(point[1])
             points.append(db.Point(x, y))
         if len(points) > 1:
-            paths.append(db.Path(points, width))
+            paths.append((layer, db.Path(points, width)))
     return paths
 
 
@@ -179,32 +194,16 @@ def bars(boxes, edge, die, units):
     return found
 
 
-def main(def_path, png_path):
-    text = open(def_path).read()
-    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = [int(value) for value in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
-    sizes, pin_sides = read_lefs()
-    layout = db.Layout()
-    layout.dbu = 1.0 / units
-    top = layout.create_cell("tonbridge_sbr")
-    colours = [colour for _, colour, _, _ in GROUPS] + [OTHER, MACRO, PIN_EDGE, 0x000000]
-    layers = [layout.layer(index + 1, 0) for index in range(len(colours))]
-    other, macro, pin_edge, ink = layers[OTHER_LAYER:]
-
-    # outline
-    corners = [db.Point(die[0], die[1]), db.Point(die[2], die[1]), db.Point(die[2], die[3]),
-               db.Point(die[0], die[3]), db.Point(die[0], die[1])]
-    top.shapes(ink).insert(db.Path(corners, units // 2))
-
-    # cells: macros with a stripe on the pin edge, registers by group, the rest in grey
-    masters = {}
-    components = section(text, "COMPONENTS")
+def read_cells(text, sizes, pin_sides, units):
+    """Placed cells as name, master and box, each macro with the side of its pin edge."""
+    cells = []
+    macros = []
     pattern = re.compile(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)")
-    for match in pattern.finditer(components):
+    for match in pattern.finditer(section(text, "COMPONENTS")):
         name = match.group(1).replace("\\", "")
         master = match.group(2)
-        masters[name] = master
         if master not in sizes or master.startswith(("TAPCELL", "FILLER", "DECAP")):
+            cells.append((name, master, None))
             continue
         width, height = sizes[master]
         x, y, orient = int(match.group(3)), int(match.group(4)), match.group(5)
@@ -217,15 +216,121 @@ def main(def_path, png_path):
             side = pin_sides[master]
             if orient in ("S", "FN"):
                 side = "right" if side == "left" else "left"
-            stripe = round(EDGE_STRIPE * units)
-            top.shapes(macro).insert(box)
-            if side == "left":
-                top.shapes(pin_edge).insert(db.Box(box.left, box.bottom, box.left + stripe, box.top))
-            else:
-                top.shapes(pin_edge).insert(db.Box(box.right - stripe, box.bottom, box.right, box.top))
+            macros.append((box, side))
+            continue
+        cells.append((name, master, box))
+    return cells, macros
+
+
+def draw_macros(top, macros, fill, edge, units):
+    stripe = round(EDGE_STRIPE * units)
+    for box, side in macros:
+        top.shapes(fill).insert(box)
+        if edge is None:
+            continue
+        if side == "left":
+            top.shapes(edge).insert(db.Box(box.left, box.bottom, box.left + stripe, box.top))
+        else:
+            top.shapes(edge).insert(db.Box(box.right - stripe, box.bottom, box.right, box.top))
+
+
+def draw_spares(top, cells, spare, revision, units):
+    """Spare cells with a frame around each group, and a mark of a fixed size on each tie cell of the
+    revision field, which would be too small to see at its own size."""
+    groups = {}
+    ties = 0
+    for name, master, box in cells:
+        if box is None:
+            continue
+        group = re.match(r"spare_(g\d+)_", name)
+        if group:
+            top.shapes(spare).insert(box)
+            groups[group.group(1)] = groups.get(group.group(1), db.Box()) + box
+        elif name.startswith("u_revision.") and master.startswith(("TIEHI", "TIELO")):
+            half = round(REVISION_MARK * units / 2)
+            centre = box.center()
+            top.shapes(revision).insert(db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
+            ties += 1
+    if not groups or not ties:
+        sys.exit(f"layout_picture: {len(groups)} spare groups and {ties} revision tie cells found")
+    margin, frame = round(SPARE_MARGIN * units), round(SPARE_FRAME * units)
+    for box in groups.values():
+        outer = box.enlarged(margin + frame, margin + frame)
+        top.shapes(spare).insert(db.Region(outer) - db.Region(box.enlarged(margin, margin)))
+    return len(groups), ties
+
+
+def draw_legend(top, layout, entries, layers, die, units, extra=None):
+    """Legend under the outline in two columns; extra(layer, x, y, swatch) adds to a swatch."""
+    generator = db.TextGenerator.default_generator()
+    magnification = TEXT_HEIGHT * units / generator.text("X", layout.dbu).bbox().height()
+    rows = (len(entries) + 1) // 2
+    row_pitch = round(1.6 * TEXT_HEIGHT * units)
+    column_pitch = (die[2] - die[0]) // 2
+    swatch = round(TEXT_HEIGHT * units)
+    first_row = die[1] - round((BAR_GAP + BAR_DEPTH + 2.0) * units) - swatch
+    for position, (label, layer) in enumerate(entries):
+        x = die[0] + (position // rows) * column_pitch
+        y = first_row - (position % rows) * row_pitch
+        top.shapes(layers[layer]).insert(db.Box(x, y, x + swatch, y + swatch))
+        if extra:
+            extra(layer, x, y, swatch)
+        words = generator.text(label, layout.dbu, magnification)
+        top.shapes(layers[-1]).insert(words.moved(x + round(1.5 * swatch), y))
+
+
+def render(layout, top, colours, order, png_path, image_width):
+    """Renders at the scale of the outline's width; later layers are drawn over earlier ones."""
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.show_layout(layout, False)
+    for index in order:
+        colour = colours[index]
+        properties = lay.LayerPropertiesNode()
+        properties.source = f"{index + 1}/0"
+        properties.fill_color = colour
+        properties.frame_color = colour
+        properties.dither_pattern = 0
+        view.insert_layer(view.end_layers(), properties)
+    view.set_config("cell-box-visible", "false")
+    view.max_hier()
+    view.zoom_fit()
+    bounds = top.bbox()
+    height = round(image_width * bounds.height() / bounds.width())
+    view.save_image(png_path, image_width, height)
+
+
+def new_layout(colours, units, die):
+    layout = db.Layout()
+    layout.dbu = 1.0 / units
+    top = layout.create_cell("tonbridge_sbr")
+    layers = [layout.layer(index + 1, 0) for index in range(len(colours))]
+    corners = [db.Point(die[0], die[1]), db.Point(die[2], die[1]), db.Point(die[2], die[3]),
+               db.Point(die[0], die[3]), db.Point(die[0], die[1])]
+    top.shapes(layers[-1]).insert(db.Path(corners, units // 2))
+    return layout, top, layers
+
+
+def main(def_path, png_path, nets_path=None, nets_png=None):
+    text = open(def_path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) for value in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
+    sizes, pin_sides = read_lefs()
+    cells, macros = read_cells(text, sizes, pin_sides, units)
+    masters = {name: master for name, master, _ in cells}
+    connections, routes = read_nets(text)
+
+    # outline, macros with a stripe on the pin edge, registers by group, the rest in grey
+    colours = [colour for _, colour, _, _ in GROUPS] + [OTHER, MACRO, PIN_EDGE, SPARE, REVISION, 0x000000]
+    layout, top, layers = new_layout(colours, units, die)
+    draw_macros(top, macros, layers[MACRO_LAYER], layers[PIN_EDGE_LAYER], units)
+    for name, master, box in cells:
+        if box is None or name.startswith("spare_"):
             continue
         group = register_group(name) if master.startswith(("SDF", "DFF")) else None
-        top.shapes(other if group is None else layers[group]).insert(box)
+        top.shapes(layers[OTHER_LAYER] if group is None else layers[group]).insert(box)
+    groups, ties = draw_spares(top, cells, layers[SPARE_LAYER], layers[REVISION_LAYER], units)
 
     # pin bands outside the edges, by group
     edges = {}
@@ -246,51 +351,66 @@ def main(def_path, png_path):
             top.shapes(layers[group]).insert(bar)
 
     # top of the clock tree, over the cells
-    connections, routes = read_nets(text)
     for net in clock_nets(connections, masters):
-        for path in wire_paths(routes[net], round(CLOCK_WIDTH * units)):
+        for _, path in wire_paths(routes[net], round(CLOCK_WIDTH * units)):
             top.shapes(layers[CLOCK_LAYER]).insert(path)
 
-    # legend under the outline, in two columns
-    generator = db.TextGenerator.default_generator()
-    magnification = TEXT_HEIGHT * units / generator.text("X", layout.dbu).bbox().height()
-    entries = [(label, index) for index, (label, _, _, _) in enumerate(GROUPS)] + [("macro, pin edge", MACRO_LAYER)]
-    rows = (len(entries) + 1) // 2
-    row_pitch = round(1.6 * TEXT_HEIGHT * units)
-    column_pitch = (die[2] - die[0]) // 2
-    swatch = round(TEXT_HEIGHT * units)
-    first_row = die[1] - round((BAR_GAP + BAR_DEPTH + 2.0) * units) - swatch
-    for position, (label, layer) in enumerate(entries):
-        x = die[0] + (position // rows) * column_pitch
-        y = first_row - (position % rows) * row_pitch
-        top.shapes(layers[layer]).insert(db.Box(x, y, x + swatch, y + swatch))
-        if layer == MACRO_LAYER:
-            top.shapes(pin_edge).insert(db.Box(x, y, x + swatch // 3, y + swatch))
-        words = generator.text(label, layout.dbu, magnification)
-        top.shapes(ink).insert(words.moved(x + round(1.5 * swatch), y))
+    entries = [(label, index) for index, (label, _, _, _) in enumerate(GROUPS)] + \
+        [("macro, pin edge", MACRO_LAYER), ("spare groups", SPARE_LAYER), ("revision ties", REVISION_LAYER)]
 
-    # render at the scale of the outline's width; later layers are drawn over earlier ones
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.show_layout(layout, False)
+    def pin_edge_swatch(layer, x, y, swatch):
+        if layer == MACRO_LAYER:
+            top.shapes(layers[PIN_EDGE_LAYER]).insert(db.Box(x, y, x + swatch // 3, y + swatch))
+
+    draw_legend(top, layout, entries, layers, die, units, pin_edge_swatch)
     order = [OTHER_LAYER, MACRO_LAYER] + [index for index in range(len(GROUPS)) if index != CLOCK_LAYER] + \
-        [PIN_EDGE_LAYER, CLOCK_LAYER, INK_LAYER]
-    for index in order:
-        colour = colours[index]
-        properties = lay.LayerPropertiesNode()
-        properties.source = f"{index + 1}/0"
-        properties.fill_color = colour
-        properties.frame_color = colour
-        properties.dither_pattern = 0
-        view.insert_layer(view.end_layers(), properties)
-    view.set_config("cell-box-visible", "false")
-    view.max_hier()
-    view.zoom_fit()
-    bounds = top.bbox()
-    height = round(IMAGE_WIDTH * bounds.height() / bounds.width())
-    view.save_image(png_path, IMAGE_WIDTH, height)
+        [PIN_EDGE_LAYER, SPARE_LAYER, REVISION_LAYER, CLOCK_LAYER, INK_LAYER]
+    render(layout, top, colours, order, png_path, IMAGE_WIDTH)
+    print(f"layout_picture: {png_path} with {groups} spare groups and {ties} revision tie cells")
+    if nets_path:
+        draw_nets(nets_path, nets_png, cells, macros, connections, routes, die, units)
+
+
+def draw_nets(nets_path, png_path, cells, macros, connections, routes, die, units):
+    """The wires of the listed nets by layer over a faint layout, with the spares and revision ties."""
+    names = [line.strip() for line in open(nets_path) if line.strip() and not line.startswith("#")]
+    if not names:
+        sys.exit(f"layout_picture: {nets_path} names no net")
+    plain = {name.replace("\\", ""): name for name in routes}
+    wire_layers = list(WIRE_COLOURS)
+    colours = [FAINT_CELL, FAINT_MACRO, SPARE, REVISION] + list(WIRE_COLOURS.values()) + [0x000000]
+    layout, top, layers = new_layout(colours, units, die)
+    draw_macros(top, macros, layers[1], None, units)
+    for name, _, box in cells:
+        if box is not None and not name.startswith("spare_"):
+            top.shapes(layers[0]).insert(box)
+    draw_spares(top, cells, layers[2], layers[3], units)
+
+    used = set()
+    for name in names:
+        net = plain.get(name.replace("\\", ""))
+        if net is None:
+            sys.exit(f"layout_picture: net {name} is not in the DEF")
+        paths = wire_paths(routes[net], round(WIRE_WIDTH * units))
+        if not paths:
+            print(f"layout_picture: net {name} has no wire ({len(connections[net])} connections)")
+        for layer, path in paths:
+            if layer not in WIRE_COLOURS:
+                sys.exit(f"layout_picture: net {name} has a wire on {layer}")
+            top.shapes(layers[4 + wire_layers.index(layer)]).insert(path)
+            used.add(layer)
+
+    entries = [("spare groups", 2), ("revision ties", 3)] + \
+        [(layer, 4 + wire_layers.index(layer)) for layer in wire_layers if layer in used]
+    draw_legend(top, layout, entries, layers, die, units)
+    render(layout, top, colours, list(range(len(colours))), png_path, NETS_IMAGE_WIDTH)
+    print(f"layout_picture: {png_path} with the wires of {len(names)} nets on {', '.join(sorted(used)) or 'no layer'}")
 
 
 if __name__ == "__main__":
-    main(sys.argv[1], sys.argv[2])
+    if len(sys.argv) == 3:
+        main(sys.argv[1], sys.argv[2])
+    elif len(sys.argv) == 6 and sys.argv[3] == "--nets":
+        main(sys.argv[1], sys.argv[2], sys.argv[4], sys.argv[5])
+    else:
+        sys.exit("usage: layout_picture.py DEF PNG [--nets NET_LIST NETS_PNG]")

@@ -2,20 +2,25 @@ lassign $argv good_liberty work_dir
 file mkdir $work_dir
 
 # each bad Liberty must fail the check with the expected messages; an arc moved by 11 ps must
-# show at every load and driver point, where the model's own error of up to 1.3 ps adds to it
+# show at every load, driver and edge point, where the model's own error of up to 1.3 ps adds to it,
+# and checks that do not follow the input's edge must show with the slowest edges
 set moved {}
-foreach point {specification half_load twice_load weak_driver strong_driver} {
+foreach point {specification half_load twice_load weak_driver strong_driver input_limit} {
     lappend moved "FAIL ss $point: east_ring_valid late (rise|fall) is -1\\d\\.\\d ps off"
 }
 set cases [list \
-    late_moved {east_ring_valid late 11} $moved \
-    hold_dropped {west_ring_valid hold drop} {{FAIL ss specification: west_ring_valid hold (rise|fall) is missing from the model}} \
+    late_moved {move_liberty_arc east_ring_valid late 11} $moved \
+    hold_dropped {move_liberty_arc west_ring_valid hold drop} \
+        {{FAIL ss specification: west_ring_valid hold (rise|fall) is missing from the model}} \
+    single_valued {scalar_liberty_checks {west_gradient_tap[1]}} \
+        {{FAIL ss input_limit: west_gradient_tap\[1\] setup (rise|fall) is \+\d+\.\d ps off}} \
     cut_short {} {{FAIL (model session at ss \w+ failed|.*cut short|no timing written)}}]
 set failures 0
 foreach {name change expected} $cases {
     set bad $work_dir/$name.lib
     if {[llength $change]} {
-        if {[catch {exec tclsh scripts/move_liberty_arc.tcl $good_liberty $bad {*}$change} message]} {
+        set change [lassign $change script]
+        if {[catch {exec tclsh scripts/$script.tcl $good_liberty $bad {*}$change} message]} {
             puts "FAIL $name: no bad Liberty made: $message"
             incr failures
             continue

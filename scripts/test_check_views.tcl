@@ -4,8 +4,9 @@ file mkdir $work_dir
 set liberty $views_dir/tonbridge_sbr_ss.lib
 
 # bad views: a Liberty cut short, a Liberty with a pin renamed, Liberty files with the slew limit of
-# an input or the load limit of an output left out, the project's own SDC, which sources the
-# sign-off helper, and hand-off constraints whose SS reference register is not in the netlist
+# an input or the load limit of an output left out, a Liberty whose checks on one input are single
+# values, the project's own SDC, which sources the sign-off helper, and hand-off constraints whose
+# SS reference register is not in the netlist
 set channel [open $liberty]
 set text [read $channel]
 close $channel
@@ -27,6 +28,12 @@ foreach {name pin kind} {no_transition west_ring_valid max_transition no_capacit
     close $channel
 }
 
+if {[catch {exec tclsh scripts/scalar_liberty_checks.tcl $liberty $work_dir/scalar_check.lib west_ring_valid} message]} {
+    puts "FAIL no Liberty with single-valued checks made: $message"
+    puts "test_check_views: FAIL"
+    exit 1
+}
+
 set channel [open $views_dir/tonbridge_sbr.sdc]
 set sdc [read $channel]
 close $channel
@@ -44,6 +51,7 @@ set cases [list \
     renamed [list CHECK_VIEW=liberty CHECK_FILE=$work_dir/renamed.lib] {FAIL LEF pin west_ring_valid is missing} \
     no_transition [list CHECK_VIEW=liberty CHECK_FILE=$work_dir/no_transition.lib] {FAIL input west_ring_valid has no max_transition} \
     no_capacitance [list CHECK_VIEW=liberty CHECK_FILE=$work_dir/no_capacitance.lib] {FAIL output east_ring_valid has no max_capacitance} \
+    scalar_check [list CHECK_VIEW=liberty CHECK_FILE=$work_dir/scalar_check.lib] {FAIL input west_ring_valid setup rise_constraint is scalar} \
     sourcing [list CHECK_VIEW=sdc CHECK_MODE=func CHECK_FILE=constraints/tonbridge_sbr.sdc] {FAIL .*the constraints source /opt/signoff/sdc.tcl} \
     missing_register [list CHECK_VIEW=sdc CHECK_MODE=func CHECK_FILE=$work_dir/missing_register.sdc] {FAIL .*_missing/CLK' not found}]
 set failures 0
