@@ -329,23 +329,31 @@ set_input_transition 0 [all_inputs]
 puts [format "setup and hold of %d inputs at %d slew pairs in %.1f s" [llength $data_inputs] \
     [expr {[llength $transitions] ** 2}] [expr {([clock milliseconds] - $grid_started) / 1000.0}]]
 
-# arrivals at the outputs, with the specification's input driver
+# arrivals at the outputs at each slew of the clock pin, with the specification's input driver
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set arrivals {}
 foreach port [get_ports -filter "direction == output"] {
     set name [get_full_name $port]
-    set load [expr {[string match {[we][ae]st_*} $name] ? $side_load : $other_load}]
-    dict set arrivals $name load $load
-    set pin [dict get $port_pins $name]
-    foreach edge {rise fall} {
-        foreach side {max min} {
-            set arrival [get_property $pin arrival_${side}_$edge]
-            if {[finite $arrival]} {
-                dict set arrivals $name $side $edge $arrival
+    dict set arrivals $name load [expr {[string match {[we][ae]st_*} $name] ? $side_load : $other_load}]
+}
+set sweep_started [clock milliseconds]
+foreach clock_slew $transitions {
+    set_input_transition $clock_slew [get_ports clk_core]
+    dict for {name entry} $arrivals {
+        set pin [dict get $port_pins $name]
+        foreach edge {rise fall} {
+            foreach side {max min} {
+                set arrival [get_property $pin arrival_${side}_$edge]
+                if {[finite $arrival]} {
+                    dict set arrivals $name $side $edge $clock_slew $arrival
+                }
             }
         }
     }
 }
+set_input_transition 0 [get_ports clk_core]
+puts [format "arrivals of %d outputs at %d clock slews in %.1f s" [dict size $arrivals] [llength $transitions] \
+    [expr {([clock milliseconds] - $sweep_started) / 1000.0}]]
 
 # scan_en stays free, so that it and the scan inputs get arcs as well
 write_timing_model -library_name tonbridge_sbr -cell_name tonbridge_sbr $raw_liberty
@@ -405,11 +413,12 @@ proc check_values {pin check edge indent} {
 }
 
 # The model's checks become tables of the derated margins, since the top's cell derate never
-# reaches a check. Each clock-to-output arc becomes a late and an early arc, both anchored to the
-# derated arrival at the specification's load; the early one carries an sdf_cond, because the timer
-# keeps one of two otherwise equal arcs.
+# reaches a check. Each clock-to-output arc becomes a late and an early arc, each a table with a
+# row for each slew of the clock pin. A row is the model's load curve, derated and moved so that
+# at the specification's load it gives the block's arrival at that clock slew. The early arc
+# carries an sdf_cond, because the timer keeps one of two otherwise equal arcs.
 proc rewrite_timing {pin direction capacitance lines} {
-    global margins arrivals late early
+    global margins arrivals late early transitions transition_axis
     set type ""
     foreach line $lines {
         if {[regexp {timing_type : (\w+);} $line -> type]} {
@@ -443,17 +452,27 @@ proc rewrite_timing {pin direction capacitance lines} {
         set written {}
         set edge ""
         foreach line $lines {
-            if {[regexp {cell_(rise|fall)\(} $line -> edge]} {
-            } elseif {$edge ne "" && [regexp {index_1\("([^"]*)"\)} $line -> axis]} {
+            if {[regexp {^(\s*)cell_(rise|fall)\((\w+)\) \{$} $line -> indent edge template]} {
+                set line "${indent}cell_${edge}(clock_$template) \{"
+            } elseif {$edge ne "" && [regexp {^(\s*)index_1\("([^"]*)"\);$} $line -> indent axis]} {
+                lappend written "${indent}index_1(\"$transition_axis\");"
+                set line "${indent}index_2(\"$axis\");"
             } elseif {$edge ne "" && [regexp {^(\s*)values\("([^"]*)"\);$} $line -> indent text]} {
                 if {![dict exists $arrivals $pin $side $edge]} {
                     error "$pin has a clock-to-output arc for $edge in the model but no $side arrival"
                 }
                 set values [numbers $text]
                 set anchor [table_at [numbers $axis] $values $load]
-                set target [dict get $arrivals $pin $side $edge]
-                set shifted [lmap value $values {format %.5f [expr {$target + $factor * ($value - $anchor)}]}]
-                set line [format {%svalues("%s");} $indent [join $shifted ,]]
+                set rows {}
+                foreach clock_slew $transitions {
+                    if {![dict exists $arrivals $pin $side $edge $clock_slew]} {
+                        error "$pin has no $side arrival for $edge at $clock_slew ps on the clock"
+                    }
+                    set target [dict get $arrivals $pin $side $edge $clock_slew]
+                    set row [lmap value $values {format %.5f [expr {$target + $factor * ($value - $anchor)}]}]
+                    lappend rows "$indent  \"[join $row {, }]\""
+                }
+                set line "${indent}values ( \\\n[join $rows ", \\\n"] \\\n${indent});"
                 dict set arrivals $pin $side $edge written
                 set edge ""
             } elseif {$side eq "min" && [regexp {^(\s*)timing_type : rising_edge;$} $line -> indent]} {
@@ -491,6 +510,8 @@ set capacitance 0.0
 set group {}
 set depth 0
 set supply ""
+set template_lines {}
+set transition_axis [join [lmap value $transitions {format %.5f $value}] {, }]
 foreach line $raw {
     if {$supply ne ""} {
         if {[regexp {^\s*\}$} $line]} {
@@ -509,6 +530,24 @@ foreach line $raw {
         }
         continue
     }
+
+    # each load template gets a twin with the clock pin's slew as its first axis
+    if {[llength $template_lines]} {
+        lappend template_lines $line
+        if {[regexp {^\s*\}$} $line]} {
+            lappend out {*}$template_lines
+            set text [join $template_lines \n]
+            if {[regexp {variable_1 : total_output_net_capacitance;} $text] && ![regexp {variable_2} $text]
+                    && [regexp {index_1\("([^"]*)"\);} $text -> axis]} {
+                lappend out "${indent}lu_table_template(clock_$template) \{" \
+                    "${indent}  variable_1 : input_net_transition;" \
+                    "${indent}  variable_2 : total_output_net_capacitance;" \
+                    "${indent}  index_1(\"$transition_axis\");" "${indent}  index_2(\"$axis\");" "${indent}\}"
+            }
+            set template_lines {}
+        }
+        continue
+    }
     if {[regexp {^\s*area : } $line]} {
         set line [format {    area : %.4f ;} $die_area]
     } elseif {[regexp {^\s*nom_voltage\s*: ([0-9.]+);} $line -> voltage]} {
@@ -516,9 +555,12 @@ foreach line $raw {
         dict for {name type} $supplies {
             lappend out [format {  voltage_map (%s, %s);} $name [expr {$type eq "primary_power" ? $voltage : 0}]]
         }
-        set axis [join [lmap value $transitions {format %.5f $value}] {, }]
         lappend out "" "  lu_table_template(check_template) {" "    variable_1 : constrained_pin_transition;" \
-            "    variable_2 : related_pin_transition;" "    index_1(\"$axis\");" "    index_2(\"$axis\");" "  }"
+            "    variable_2 : related_pin_transition;" "    index_1(\"$transition_axis\");" \
+            "    index_2(\"$transition_axis\");" "  }"
+        continue
+    } elseif {[regexp {^(\s*)lu_table_template\((\w+)\) \{$} $line -> indent template]} {
+        set template_lines [list $line]
         continue
     } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> name] && [dict exists $supplies $name]} {
         set supply $name

@@ -1,6 +1,6 @@
 VIEWS := build/views
-VIEWS_DB ?= $(ECO)/6_final.odb
-VIEWS_GDS ?= $(ECO)/6_final.gds
+VIEWS_DB ?= $(ECO2)/6_final.odb
+VIEWS_GDS ?= $(ECO2)/6_final.gds
 VIEWS_CORNERS := ss tt ff
 VIEWS_OPENROAD := openroad -no_init -threads 4 -exit
 VIEWS_STA := sta -no_init -no_splash -threads 4 -exit
@@ -11,7 +11,7 @@ VIEWS_FILES := $(VIEWS)/tonbridge_sbr.gds $(VIEWS)/tonbridge_sbr.lef $(VIEWS)/to
     $(VIEWS_LIBS) $(VIEWS)/tonbridge_sbr.sdc
 
 # the flow and the ECO are built first only when the views come from their own outputs
-VIEWS_FLOW := $(if $(filter $(FLOW)/% $(ECO)/%,$(VIEWS_DB) $(VIEWS_GDS)),$(ECO_GDS_STAMP))
+VIEWS_FLOW := $(if $(filter $(FLOW)/% $(ECO)/% $(ECO2)/%,$(VIEWS_DB) $(VIEWS_GDS)),$(ECO2_GDS_STAMP))
 $(sort $(VIEWS_DB) $(VIEWS_GDS)): $(VIEWS_FLOW) ;
 
 .PHONY: views update-views check-views test-check-views check-model-accuracy test-check-model-accuracy \
@@ -65,9 +65,10 @@ check-views: $(VIEWS_FILES) | $(KIT_STAMP)
 	done; \
 	exit $$status ) 2>&1 | grep -v "^Warning 1212" | tee $(VIEWS)/logs/check_views.log
 
-# bad views fail the read-back: a Liberty cut short, with a pin renamed, with a pin's limit left out
-# or with single values for an input's checks, the project's SDC, which sources the sign-off helper,
-# and constraints that name a missing reference register
+# bad views fail the read-back: a Liberty cut short, with a pin renamed, with a pin's limit left out,
+# with single values for an input's checks or with an output's delay over the load alone, the
+# project's SDC, which sources the sign-off helper, and constraints that name a missing reference
+# register
 test-check-views: $(VIEWS)/tonbridge_sbr_ss.lib $(VIEWS)/tonbridge_sbr.lef $(VIEWS)/tonbridge_sbr.v $(VIEWS)/tonbridge_sbr.sdc | $(KIT_STAMP)
 	mkdir -p $(VIEWS)/logs
 	tclsh scripts/test_check_views.tcl $(VIEWS) 2>&1 | tee $(VIEWS)/logs/test_check_views.log
@@ -79,7 +80,7 @@ update-views: $(VIEWS)/tonbridge_sbr.lef $(VIEWS_LIBS)
 
 # every port arc of each corner's Liberty against the block's own timing at that corner, with the
 # specification's driver and loads, half and twice its loads, a weaker and a stronger driver, and
-# every data input's edge at its max_transition
+# every input's edge, the clock's included, at its max_transition
 check-model-accuracy: $(VIEWS_LIBS) $(VIEWS)/tonbridge_sbr.v $(VIEWS_SPEFS)
 	mkdir -p $(VIEWS)/logs
 	ACCURACY_NETLIST=$(VIEWS)/tonbridge_sbr.v ACCURACY_SPEF=$(VIEWS)/tonbridge_sbr_%CORNER%.spef \

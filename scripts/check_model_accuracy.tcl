@@ -1,9 +1,9 @@
 set tolerance 10.0
 
 # points: the specification's driver and loads, half and twice its loads, the weakest RVT buffer
-# and the RVT buffer with the fastest edge into these pins as drivers, and every data input's edge
-# at its max_transition in the Liberty under test
-# The clock's edge stays ideal at every point, as in the session that writes the views.
+# and the RVT buffer with the fastest edge into these pins as drivers, and every input's edge, the
+# clock's included, at its max_transition in the Liberty under test
+# The clock pin gets no driver at the other points, so its edge is ideal there.
 set points {
     specification BUFx2_ASAP7_75t_R 4 10
     half_load BUFx2_ASAP7_75t_R 2 5
@@ -81,8 +81,7 @@ if {[info exists ::env(ACCURACY_ROLE)]} {
         error "unknown role $role"
     }
 
-    # boundary of the specification, with this point's driver and loads, and no driver on the
-    # clock, as for the views
+    # boundary of the specification, with this point's driver and loads
     # Each point has a session of its own, because a load set after the first timing is timed
     # wrongly until the SPEF is read again.
     create_clock -name clk_core -period 888 [get_ports clk_core]
@@ -107,7 +106,7 @@ if {[info exists ::env(ACCURACY_ROLE)]} {
         foreach {- name limit} $limits {
             dict set limited $name $limit
         }
-        foreach port [all_inputs -no_clocks] {
+        foreach port [all_inputs] {
             set name [get_full_name $port]
             if {![dict exists $limited $name]} {
                 error "$liberty gives input $name no max_transition"
@@ -222,7 +221,13 @@ proc run_sessions {jobs} {
         lassign $entry job channel log
         lassign $job role corner point output
         if {[catch {close $channel} message]} {
-            fail "$role session at $corner $point failed ($message), see $log"
+            set reason ""
+            if {[file exists $log]} {
+                set channel [open $log]
+                set reason [lindex [regexp -all -inline -line {^.*Error.*$} [read $channel]] end]
+                close $channel
+            }
+            fail "$role session at $corner $point failed ($message), see $log[expr {$reason eq "" ? "" : ": $reason"}]"
             dict set results $role $corner $point {}
         } else {
             dict set results $role $corner $point [read_timing $output]

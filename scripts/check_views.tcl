@@ -24,7 +24,8 @@ foreach variable {CHECK_FILE CHECK_LEF CHECK_NETLIST} {
 }
 
 # a model: it reads, every pin of the LEF has its arcs, setup and hold tables over both slews on an
-# input, two clock-to-output arcs on an output, and its slew or load limit
+# input, a late and an early clock-to-output arc over the clock's slew and the load on an output,
+# and its slew or load limit
 if {$view eq "liberty"} {
     set liberty $::env(CHECK_FILE)
     sta::redirect_string_begin
@@ -57,8 +58,8 @@ if {$view eq "liberty"} {
         dict incr arcs "[[$arc_set to] name] [$arc_set role]"
     }
 
-    # limits of each pin and the shape of its check tables, read from the text, since the timer
-    # keeps them out of reach
+    # limits of each pin and the shape of its check and delay tables, read from the text, since
+    # the timer keeps them out of reach
     set channel [open $liberty]
     set pin ""
     set limits {}
@@ -82,7 +83,12 @@ if {$view eq "liberty"} {
         } elseif {$pin ne "" && [regexp {^\s*timing\(\)} $line]} {
             set check ""
         } elseif {$pin ne "" && [regexp {^\s*timing_type : (setup|hold)_rising;} $line -> check]} {
-        } elseif {$check ne "" && [regexp {^\s*(rise|fall)_constraint\((\w+)\)} $line -> edge name]} {
+        } elseif {$pin ne "" && [regexp {^\s*timing_type : rising_edge;} $line]} {
+            set check late
+        } elseif {$check eq "late" && [regexp {^\s*sdf_cond : "early";} $line]} {
+            set check early
+        } elseif {$check ne "" && [regexp {^\s*(?:(rise|fall)_constraint|cell_(rise|fall))\((\w+)\)} $line -> edge delay_edge name]} {
+            append edge $delay_edge
             set table "$pin $check $edge"
             dict set tables $table [list $name {}]
         } elseif {$table ne "" && [regexp {^\s*\}} $line]} {
@@ -96,17 +102,26 @@ if {$view eq "liberty"} {
     }
     close $channel
 
-    # a check must follow the input's edge and the clock's, so it is a full table over both
+    # A check must follow the input's edge and the clock's, so it is a full table over both. A
+    # clock-to-output delay must follow the clock's edge and the load.
     proc check_table {name role edge} {
         global tables templates
-        set where "input $name $role ${edge}_constraint"
+        if {$role in {setup hold}} {
+            set where "input $name $role ${edge}_constraint"
+            set wanted {constrained_pin_transition related_pin_transition}
+            set over "both transitions"
+        } else {
+            set where "output $name $role cell_$edge"
+            set wanted {input_net_transition total_output_net_capacitance}
+            set over "the clock's transition and the load"
+        }
         if {![dict exists $tables "$name $role $edge"]} {
             fail "$where is missing"
             return
         }
         lassign [dict get $tables "$name $role $edge"] template columns
         if {$template eq "scalar"} {
-            fail "$where is scalar, not a table over both transitions"
+            fail "$where is scalar, not a table over $over"
             return
         }
         if {![dict exists $templates $template]} {
@@ -121,8 +136,8 @@ if {$view eq "liberty"} {
             }
         }
         set variables [lsort $variables]
-        if {$variables ne {constrained_pin_transition related_pin_transition}} {
-            fail "$where is a table over [join $variables { and }], not over both transitions"
+        if {$variables ne $wanted} {
+            fail "$where is a table over [join $variables { and }], not over $over"
             return
         }
         foreach key {index_1 index_2} {
@@ -173,6 +188,11 @@ if {$view eq "liberty"} {
             if {$count != 2} {
                 fail "output $name has $count clock-to-output arcs, not a late and an early one"
             }
+            foreach role {late early} {
+                foreach edge {rise fall} {
+                    check_table $name $role $edge
+                }
+            }
         }
     }
     set model_pins [lsort $model_pins]
@@ -186,7 +206,7 @@ if {$view eq "liberty"} {
             fail "$liberty pin $name is not in the LEF"
         }
     }
-    puts "$liberty: [llength $model_pins] pins, [dict size $arcs] arc groups, [dict size $tables] check tables, [dict size $limits] pins with a limit"
+    puts "$liberty: [llength $model_pins] pins, [dict size $arcs] arc groups, [dict size $tables] check and delay tables, [dict size $limits] pins with a limit"
     finish $liberty
 }
 

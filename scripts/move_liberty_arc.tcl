@@ -15,6 +15,7 @@ set pin ""
 set group {}
 set depth 0
 set found 0
+set rows 0
 foreach line $lines {
     if {[llength $group]} {
         lappend group $line
@@ -38,6 +39,11 @@ foreach line $lines {
                 } elseif {$table ne "transition" && [regexp {^(\s*)values\("([^"]*)"\);$} $entry -> indent values]} {
                     set shifted [lmap value [split $values ,] {format %.5f [expr {[string trim $value] + $change}]}]
                     set entry [format {%svalues("%s");} $indent [join $shifted ,]]
+                    incr rows
+                } elseif {$table ni {"" transition} && [regexp {^(\s*)"([^"]*)"(.*)$} $entry -> indent values rest]} {
+                    set shifted [lmap value [split $values ,] {format %.5f [expr {[string trim $value] + $change}]}]
+                    set entry "$indent\"[join $shifted {, }]\"$rest"
+                    incr rows
                 }
                 lappend moved $entry
             }
@@ -57,6 +63,10 @@ foreach line $lines {
 }
 if {$found != 1} {
     puts "move_liberty_arc: $found $arc groups on pin $pin_name in $source"
+    exit 1
+}
+if {$change ne "drop" && !$rows} {
+    puts "move_liberty_arc: no values found in the $arc group on pin $pin_name in $source"
     exit 1
 }
 set channel [open $target w]

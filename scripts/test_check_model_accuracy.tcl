@@ -3,7 +3,8 @@ file mkdir $work_dir
 
 # each bad Liberty must fail the check with the expected messages; an arc moved by 11 ps must
 # show at every load, driver and edge point, where the model's own error of up to 1.3 ps adds to it,
-# and checks that do not follow the input's edge must show with the slowest edges
+# checks that do not follow the input's edge must show with the slowest edges, and a clock pin
+# without a slew limit leaves the slowest edges undefined
 set moved {}
 foreach point {specification half_load twice_load weak_driver strong_driver input_limit} {
     lappend moved "FAIL ss $point: east_ring_valid late (rise|fall) is -1\\d\\.\\d ps off"
@@ -14,11 +15,26 @@ set cases [list \
         {{FAIL ss specification: west_ring_valid hold (rise|fall) is missing from the model}} \
     single_valued {scalar_liberty_checks {west_gradient_tap[1]}} \
         {{FAIL ss input_limit: west_gradient_tap\[1\] setup (rise|fall) is \+\d+\.\d ps off}} \
+    clock_unlimited {drop_limit clk_core} \
+        {{FAIL model session at ss input_limit failed .*gives input clk_core no max_transition}} \
     cut_short {} {{FAIL (model session at ss \w+ failed|.*cut short|no timing written)}}]
 set failures 0
 foreach {name change expected} $cases {
     set bad $work_dir/$name.lib
-    if {[llength $change]} {
+    if {[lindex $change 0] eq "drop_limit"} {
+        set channel [open $good_liberty]
+        set text [read $channel]
+        close $channel
+        set pattern [format {(pin\("%s"\) \{\n\s*direction : input;\n)\s*max_transition : [^;]+;\n} [lindex $change 1]]
+        if {![regsub $pattern $text {\1} text]} {
+            puts "FAIL $name: no max_transition on [lindex $change 1] in $good_liberty"
+            incr failures
+            continue
+        }
+        set channel [open $bad w]
+        puts -nonewline $channel $text
+        close $channel
+    } elseif {[llength $change]} {
         set change [lassign $change script]
         if {[catch {exec tclsh scripts/$script.tcl $good_liberty $bad {*}$change} message]} {
             puts "FAIL $name: no bad Liberty made: $message"

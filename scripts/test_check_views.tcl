@@ -5,8 +5,9 @@ set liberty $views_dir/tonbridge_sbr_ss.lib
 
 # bad views: a Liberty cut short, a Liberty with a pin renamed, Liberty files with the slew limit of
 # an input or the load limit of an output left out, a Liberty whose checks on one input are single
-# values, the project's own SDC, which sources the sign-off helper, and hand-off constraints whose
-# SS reference register is not in the netlist
+# values, one whose late delay on one output follows the load alone, the project's own SDC, which
+# sources the sign-off helper, and hand-off constraints whose SS reference register is not in the
+# netlist
 set channel [open $liberty]
 set text [read $channel]
 close $channel
@@ -34,6 +35,18 @@ if {[catch {exec tclsh scripts/scalar_liberty_checks.tcl $liberty $work_dir/scal
     exit 1
 }
 
+# the first row of the table, for the clock's fastest edge, over the load alone
+set start [string first {pin("east_ring_valid")} $text]
+set pattern {cell_rise\(clock_(\w+)\) \{\n(\s*)index_1\("[^"]*"\);\n\s*index_2\(("[^"]*")\);\n\s*values \( \\\n\s*("[^"]*")[^;]*;}
+if {$start < 0 || ![regsub -start $start $pattern $text "cell_rise(\\1) \{\n\\2index_1(\\3);\n\\2values(\\4);" cut]} {
+    puts "FAIL no clock-to-output table on east_ring_valid in $liberty"
+    puts "test_check_views: FAIL"
+    exit 1
+}
+set channel [open $work_dir/load_only.lib w]
+puts -nonewline $channel $cut
+close $channel
+
 set channel [open $views_dir/tonbridge_sbr.sdc]
 set sdc [read $channel]
 close $channel
@@ -52,6 +65,7 @@ set cases [list \
     no_transition [list CHECK_VIEW=liberty CHECK_FILE=$work_dir/no_transition.lib] {FAIL input west_ring_valid has no max_transition} \
     no_capacitance [list CHECK_VIEW=liberty CHECK_FILE=$work_dir/no_capacitance.lib] {FAIL output east_ring_valid has no max_capacitance} \
     scalar_check [list CHECK_VIEW=liberty CHECK_FILE=$work_dir/scalar_check.lib] {FAIL input west_ring_valid setup rise_constraint is scalar} \
+    load_only [list CHECK_VIEW=liberty CHECK_FILE=$work_dir/load_only.lib] {FAIL output east_ring_valid late cell_rise is a table over total_output_net_capacitance,} \
     sourcing [list CHECK_VIEW=sdc CHECK_MODE=func CHECK_FILE=constraints/tonbridge_sbr.sdc] {FAIL .*the constraints source /opt/signoff/sdc.tcl} \
     missing_register [list CHECK_VIEW=sdc CHECK_MODE=func CHECK_FILE=$work_dir/missing_register.sdc] {FAIL .*_missing/CLK' not found}]
 set failures 0
