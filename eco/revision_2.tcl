@@ -48,22 +48,21 @@ set above_01 [gate [spare g48 nand2_0] {Y saturation_above_01} [list A [lindex $
 set not_below_01 [gate [spare g48 nor2_0] {Y saturation_not_below_01} [list A [lindex $below 0] B [lindex $below 1]]]
 set below_01 [gate [spare g48 inv_0] {Y saturation_below_01} [list A $not_below_01]]
 set in_range_01 [gate [spare g48 nor2_1] {Y saturation_in_range_01} [list A $above_01 B $below_01]]
-set in_range_01 [gate [spare g48 buf_0] {Y saturation_in_range_01_south} [list A $in_range_01]]
 
 # samples 2 and 3 in range
 set above_23 [gate [spare g51 nand2_0] {Y saturation_above_23} [list A [lindex $not_above 2] B [lindex $not_above 3]]]
 set not_below_23 [gate [spare g51 nor2_0] {Y saturation_not_below_23} [list A [lindex $below 2] B [lindex $below 3]]]
 set below_23 [gate [spare g51 inv_0] {Y saturation_below_23} [list A $not_below_23]]
 set in_range_23 [gate [spare g51 nor2_1] {Y saturation_in_range_23} [list A $above_23 B $below_23]]
-set in_range_23 [gate [spare g51 buf_0] {Y saturation_in_range_23_south} [list A $in_range_23]]
 
 # band_valid, buffered beside its register so that the long wire stays off its own net
 set band_invalid [driven_net {u_recombiner.band_valid$_SDFF_PN0_} QN]
 set band_invalid [gate [spare g32 buf_0] {Y saturation_band_invalid} [list A $band_invalid]]
 
-# a valid word that saturation forced
-set clipped [gate [spare g23 aoi21_0] {Y saturation_clipped} [list A1 $in_range_01 A2 $in_range_23 B $band_invalid]]
-set not_clipped [gate [spare g23 inv_0] {Y saturation_not_clipped} [list A $clipped]]
+# no valid word that saturation forced; the flag's register stands between the two pairs, since
+# the range decisions come late in the cycle
+set not_clipped [gate [spare g49 mux_0] {Y saturation_not_clipped} \
+    [list A1 $in_range_01 A2 $in_range_23 B1 $band_invalid B2 $band_invalid]]
 
 # pending broadcast to STATUS: pending_index = 0x24
 set pending_bit_2 [driven_net _62847_ Y]
@@ -100,14 +99,17 @@ set not_allowed_write [gate [spare g29 oai22_0] {Y status_not_allowed_write} \
     [list A1 $write_packet A2 $write_packet B1 $write_allowed B2 $write_allowed]]
 set addressed_n [gate [spare g24 nand2_0] {Y status_write_addressed_n} [list A $write_index_status B $write_flit]]
 
-# flag register: set wins over a write to STATUS, reset clears it
-set flag [spare g24 flop_0]
+# flag register: set wins over a write to STATUS, reset clears it; the ring's signals reach it
+# and its output returns through buffers, to keep the long wires off their own nets
+set flag [spare g49 flop_0]
 set flag_n [eco_new_net saturated_n]
 eco_connect $flag QN $flag_n
-set hold_broadcast [gate [spare g29 aoi21_0] {Y saturation_hold_broadcast} [list A1 $write_b_valid A2 $pending_status B $flag_n]]
+set flag_n_south [gate [spare g49 buf_0] {Y saturated_n_south} [list A $flag_n]]
+set hold_broadcast [gate [spare g29 aoi21_0] {Y saturation_hold_broadcast} [list A1 $write_b_valid A2 $pending_status B $flag_n_south]]
 set hold_n [gate [spare g29 oai21_0] {Y saturation_hold_n} [list A1 $addressed_n A2 $not_allowed_write B $hold_broadcast]]
-set reset [driven_net {u_config_ring.reset_n$_DFF_P_} QN]
-set next [gate [spare g24 aoi21_0] {Y saturation_next} [list A1 $not_clipped A2 $hold_n B $reset]]
+set hold_n [gate [spare g29 buf_0] {Y saturation_hold_n_north} [list A $hold_n]]
+set reset [gate [spare g24 buf_0] {Y saturation_reset} [list A [driven_net {u_config_ring.reset_n$_DFF_P_} QN]]]
+set next [gate [spare g49 aoi21_0] {Y saturation_next} [list A1 $not_clipped A2 $hold_n B $reset]]
 eco_connect $flag D $next
 
 # STATUS becomes writable: write_allowed also loads 1 from an address flit of STATUS
@@ -124,7 +126,7 @@ eco_connect [spare g24 oai21_0] Y $allowed_next
 # read data bit 6 of STATUS: the old value, or the flag when STATUS is read
 set read_targeted_n [gate [spare g29 nand2_0] {Y status_read_targeted_n} [list A [driven_net _60135_ Y] B [driven_net _59685_ Y]]]
 set status_read [gate [spare g24 nor2_0] {Y status_read} [list A $selected_n B $read_targeted_n]]
-set readable [gate [spare g24 nor2_1] {Y saturation_readable} [list A [driven_net _59607_ Y] B $flag_n]]
+set readable [gate [spare g24 nor2_1] {Y saturation_readable} [list A [driven_net _59607_ Y] B $flag_n_south]]
 set read_data [driven_net _59887_ Y]
 set read_data_base [eco_new_net read_data_next_6_base]
 eco_connect [existing_cell _59887_] Y $read_data_base
@@ -134,9 +136,10 @@ eco_connect [spare g24 mux_0] B1 $read_data_base
 eco_connect [spare g24 mux_0] B2 $read_data_base
 eco_connect [spare g24 mux_0] Y $read_data
 
-# scan: the flag joins the chain ahead of read_data[6], and takes that register's enable leaf
-set read_data_6 [existing_cell {u_config_ring.read_data\[6\]$_DFF_P_}]
-set chain_in [[$read_data_6 findITerm SI] getNet]
+# scan: the flag joins the chain ahead of its neighbour in the FIR, and takes that register's
+# enable leaf
+set neighbour [existing_cell {u_matrix_fir.output_position\[1\].tap\[6\].held_uu\[7\]$_DFF_P_}]
+set chain_in [[$neighbour findITerm SI] getNet]
 eco_connect $flag SI $chain_in
-eco_connect $read_data_6 SI $flag_n
-eco_connect $flag SE [[$read_data_6 findITerm SE] getNet]
+eco_connect $neighbour SI $flag_n
+eco_connect $flag SE [[$neighbour findITerm SE] getNet]
