@@ -85,7 +85,7 @@ set write_index_c [gate [spare g19 nand2_1] {Y status_write_index_c} \
 set write_index_status [gate [spare g19 nor2_1] {Y status_write_index} [list A $write_index_b B $write_index_c]]
 
 # data flit of a write packet that this instance performs, on an address that allows it
-set data_flit [driven_net _59681_ Y]
+set data_flit [driven_net _60135_ Y]
 set targeted [driven_net _59683_ Y]
 set broadcast_pending [driven_net _62459_ Y]
 set opcode_0 [driven_net _59684_ Y]
@@ -119,12 +119,12 @@ set allowed_base [eco_new_net write_allowed_next_base]
 eco_connect [existing_cell _66524_] Y $allowed_base
 set allowed_base_n [gate [spare g24 inv_0] {Y write_allowed_next_base_n} [list A $allowed_base]]
 eco_connect [spare g24 oai21_0] A1 $selected_n
-eco_connect [spare g24 oai21_0] A2 [driven_net _60130_ Y]
+eco_connect [spare g24 oai21_0] A2 [driven_net _60132_ Y]
 eco_connect [spare g24 oai21_0] B $allowed_base_n
 eco_connect [spare g24 oai21_0] Y $allowed_next
 
 # read data bit 6 of STATUS: the old value, or the flag when STATUS is read
-set read_targeted_n [gate [spare g29 nand2_0] {Y status_read_targeted_n} [list A [driven_net _60135_ Y] B [driven_net _59685_ Y]]]
+set read_targeted_n [gate [spare g29 nand2_0] {Y status_read_targeted_n} [list A [driven_net _59681_ Y] B [driven_net _59685_ Y]]]
 set status_read [gate [spare g24 nor2_0] {Y status_read} [list A $selected_n B $read_targeted_n]]
 set readable [gate [spare g24 nor2_1] {Y saturation_readable} [list A [driven_net _59607_ Y] B $flag_n_south]]
 set read_data [driven_net _59887_ Y]
