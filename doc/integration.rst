@@ -329,9 +329,36 @@ revision after the base changes only the metal and via layers, so a chip can
 take a fix without new base masks. ``STATUS[15:12]`` reads the metal
 revision (Interface, section Registers). Each bit comes from a tie-high and
 a tie-low cell that stand side by side in the base layers, and metal joins
-the bit to one of them. The base layers read 0. Release 1.1 is metal
-revision 1, which moves bit 0 to its tie-high cell and changes nothing else,
-so firmware reads 1.
+the bit to one of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 18 56
+
+   * - revision
+     - ``STATUS[15:12]``
+     - ``STATUS[6]``
+     - made from
+   * - 0
+     - 0
+     - reads 0
+     - the base layers alone (never released)
+   * - 1
+     - 1
+     - reads 0
+     - the routed base; bit 0 moves to its tie-high cell (release 1.1)
+   * - 2
+     - 2
+     - saturation flag
+     - the routed revision 1; bit 0 back on its tie-low cell, bit 1 on its
+       tie-high cell, and the flag built from spare cells (release 1.2)
+
+``STATUS[6]`` is set when a valid north word carries a sample that
+saturation forced, and any write to ``STATUS`` clears it (Interface, section
+Registers). Firmware that calibrates from captured frames clears the flag,
+captures, and reads ``STATUS`` after the capture is done. A set flag means
+that at least one sample of that interval clipped. Firmware must not rely on
+the flag in a chip that reads a revision below 2.
 
 The base layers hold spare cells for later fixes (Specification, section
 Spare cells). There are 52 groups of 16 cells, 832 spares in all, which is
@@ -343,26 +370,75 @@ register lies within 15 um of a group, and none is in a pin band or in the
 channel beside a memory's pin edge. Their inputs are tied low through tie
 cells of their own group, and their outputs are open.
 
+Revision 2 uses 37 spares in eight groups: the range decisions of each pair
+of north samples are combined beside them (groups 48 and 51), the flag's
+register and its next state stand between them at the north edge (group
+49), ``band_valid`` is buffered beside its register (group 32), and the
+decode of a write to ``STATUS``, the change of ``write_allowed`` and the
+read data bit stand in the ring (groups 19, 23, 24 and 29). The flag's
+register joins a scan chain by metal. The spares left after revision 2 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - inverter
+     - buffer
+     - NAND2
+     - NOR2
+     - AOI21
+     - AOI22
+     - OAI21
+     - OAI22
+     - AO22
+     - XOR2
+     - scan flop
+   * - left of 52 groups
+     - 153
+     - 100
+     - 94
+     - 92
+     - 50
+     - 52
+     - 50
+     - 51
+     - 50
+     - 52
+     - 51
+
 A metal revision is made as follows:
 
-#. The fix is written into the RTL, with ``METAL_REVISION`` in
-   ``tonbridge_sbr`` raised by one, and the model's and the testbench's
-   revision constants with it. The RTL then describes the chip after the
-   revision, and sign-off compares the layout against it.
-#. The patch is written under ``eco/`` with the commands of
-   ``flow/eco.tcl``: ``eco_cell`` and ``eco_net`` find a cell or a net by
-   name, ``eco_connect`` and ``eco_disconnect`` move one pin, and
-   ``eco_move_driver`` moves a net from one driving pin to another. Spare
-   cells are taken off their tie net and joined to the nets of the fix, and
-   the revision bits that change move to the other cell of their pair.
-#. ``make eco ECO_PATCH=eco/NAME.tcl`` reads the routed base, saves it as
-   ``build/eco/6_base.odb``, applies the patch, and stops if any cell was
-   added, removed or moved. It then routes the touched nets globally,
-   removes every signal wire and routes again in detail within the global
-   routes, and writes the database, netlist, DEF and GDS of the revision
-   under ``build/eco``, with the slack before and after.
-#. ``make signoff`` judges that layout, with the base as the start of its
-   frozen table (base layers, pins, pin order, outline and clock tree).
+#. The fix is written as a patch to a copy of the RTL
+   (``eco/revision_N_rtl.patch``), with ``METAL_REVISION`` in
+   ``tonbridge_sbr`` raised by one, and the testbench's revision constant
+   in a patch of its own. The committed RTL and testbench keep building the
+   revision before. The model and the case generator take the revision as
+   an argument, and the revision's cases stand in ``tests/cases/revision_N``.
+   ``make eco2-source`` applies the patches in ``build/eco2/source``.
+#. The patch on the layout is written under ``eco/`` with the commands of
+   ``flow/eco_commands.tcl``: ``eco_cell`` and ``eco_net`` find a cell or a
+   net, ``eco_new_net`` makes a net, ``eco_connect`` and ``eco_disconnect``
+   move one pin, and ``eco_move_driver`` moves a net from one driving pin to
+   another. Spare cells are taken off their tie net and joined to the nets
+   of the fix, and the revision bits that change move to the other cell of
+   their pair.
+#. ``make eco2`` reads the routed layout of the revision before, applies the
+   patch, and stops if any cell was added, removed or moved, or if a touched
+   net has wires above M5. It routes the touched nets alone on M2 to M5 and
+   holds every other wire, so that M6 to M9 and the vias V5 to V8 stay
+   exactly as they were, and it stops if any held wire changed. It writes
+   the database, netlist, DEF and GDS of the revision under ``build/eco2``,
+   with the slack before and after and the list of spares used. It also
+   synthesises the patched RTL for equivalence.
+#. ``make signoff`` judges the revision with its own configuration
+   (``signoff/tonbridge_sbr_revision_2.toml``), with the layout of the
+   revision before as the start of its frozen table (base layers, pins, pin
+   order, outline, clock tree, and the held layers).
+
+Revision 1 was made before the stage above existed: its ECO stage
+(``flow/eco.tcl``) removes every signal wire and routes the block again, so
+revision 1 changes every metal mask. It stays as it is so that release 1.1
+rebuilds exactly.
 
 Hand-off views
 --------------

@@ -37,6 +37,8 @@ step cases cases_current
 step model bash -c "cd model && python3 check_model.py"
 step function signoff run signoff/tonbridge_sbr.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci-function -j 8
+step function-revision-2 bash -c "make eco2-source && signoff run signoff/tonbridge_sbr_revision_2.toml \
+  --only lock,design,bench --out build/signoff/ci-function-revision-2 -j 8"
 step row tests/row/run.sh
 step flow make ci-flow
 step reset-x make check-reset-x test-check-reset-x

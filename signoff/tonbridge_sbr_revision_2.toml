@@ -45,3 +45,26 @@ built = "build/views/tonbridge_sbr.lef"
 [[rebuilt]]
 committed = "views/tonbridge_sbr_*.lib"
 built = "build/views/tonbridge_sbr_*.lib"
+
+# a metal revision moves and resizes no cell, and routes again only the nets that its patch
+# touches (87, as the ECO stage lists them in build/eco2/reports/eco.txt); the revision cells count
+# as added or removed as their outputs join or leave a net
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 87
+
+[[goal]]
+figure = "cells_added"
+max = 1
+
+[[goal]]
+figure = "cells_removed"
+max = 2
