@@ -4,7 +4,7 @@ ECO_PATCH ?= eco/revision_1.tcl
 # the RTL's own metal revision, synthesised for equivalence with the layout after the ECO
 ECO_SYNTH_HASH := $(call stage_hash,$(RTL_FILES) flow/synth.tcl,rtl revision,synthesis)
 ECO_SYNTH_STAMP := $(FLOW)/11_eco_synth.$(ECO_SYNTH_HASH).stamp
-ECO_HASH := $(call stage_hash,flow/eco.tcl $(ECO_PATCH),$(GDS_HASH),eco)
+ECO_HASH := $(call stage_hash,flow/eco.tcl flow/eco_commands.tcl $(ECO_PATCH),$(GDS_HASH),eco)
 ECO_STAMP := $(FLOW)/12_eco.$(ECO_HASH).stamp
 ECO_GDS_HASH := $(call stage_hash,$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(FLOW_HOME)/util/def2stream.py,$(ECO_HASH),eco)
 ECO_GDS_STAMP := $(FLOW)/13_eco_gds.$(ECO_GDS_HASH).stamp
