@@ -3,7 +3,7 @@ PIN_DB ?= build/eco2/6_final.odb
 PIN_LEF ?= build/views/tonbridge_sbr.lef
 PIN_ORDER ?= doc/pin_order.rst
 PICTURE_DEF ?= build/eco2/6_final.def
-PICTURE_NETS ?=
+PICTURE_NETS ?= build/eco2/reports/touched_nets.txt
 PICTURE_NETS_PNG ?= doc/images/revision_nets.png
 
 OWN_CHECKS += check-pin-match test-check-pin-match
@@ -31,6 +31,8 @@ picture-routed:
 # metal revision; the full picture of the same DEF goes to $(PINS)
 picture-nets:
 	test -n "$(PICTURE_NETS)" || { echo "picture-nets: give the list of nets as PICTURE_NETS=file"; exit 1; }
+	if [ "$(PICTURE_NETS)" = build/eco2/reports/touched_nets.txt ]; then \
+	    awk '$$1 == "touched_net" { print $$2 }' build/eco2/reports/eco.txt > $(PICTURE_NETS); fi
 	mkdir -p $(PINS)
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(PICTURE_DEF) $(PINS)/routed.png \
 	    --nets $(PICTURE_NETS) $(PICTURE_NETS_PNG)
