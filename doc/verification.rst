@@ -9,8 +9,15 @@ the test cases, which hold the stimulus and the expected outputs of every
 cycle. The testbench plays them and compares every output that the
 specification defines in that cycle: data outputs where their valid bit is 1,
 control outputs in every cycle once the reset has acted, and
-``east_ring_data`` with every flit. It checks the ``TAPS`` field of
-``STATUS`` against the value that the cases were generated for.
+``east_ring_data`` with every flit. It checks the ``TAPS`` and metal
+revision fields of ``STATUS`` against the values that the cases were
+generated for.
+
+Each metal revision has its own cases. The committed bench and cases are
+those of revision 1. Revision 2's cases stand in ``tests/cases/revision_2``,
+and its bench is the committed one with ``eco/revision_2_bench.patch``
+applied by ``make eco2-source``; sign-off runs them on the patched RTL and on
+revision 2's netlists from ``signoff/tonbridge_sbr_revision_2.toml``.
 
 Sign-off is the ``signoff`` command. It runs the bench on the RTL, on the
 synthesised and on the final netlist, measures coverage and mutants, and
@@ -26,6 +33,9 @@ Model and cases
      - result
    * - ``python3 model/gen_cases.py``
      - writes the ten cases into ``tests/cases/`` for the RTL's ``TAPS``
+   * - ``python3 model/gen_cases.py --revision 2``
+     - writes the same ten cases and ``saturation`` into
+       ``tests/cases/revision_2/``, for metal revision 2
    * - ``python3 model/gen_cases.py --row FOLDER``
      - writes the row cases, which are too large to keep and are made when
        the row test runs
@@ -91,6 +101,14 @@ expected and actual value of the first mismatch.
    * - ``soak``
      - constrained random traffic, ring packets and resets
      -
+   * - ``saturation`` (revision 2)
+     - ``STATUS[6]`` set by each of the four samples above and below the
+       range, not set by sums that round to exactly 511 and -512 nor by
+       words with ``north_valid`` 0, held, cleared by addressed and broadcast
+       writes with several data values, set and cleared at one edge, cleared
+       by a reset in mid-traffic, untouched by writes to every address that
+       differs from ``STATUS`` in one bit or only above bit 5
+     - F2
 
 Row test
 --------
@@ -158,10 +176,11 @@ fails.
      - traces the eight chains in the routed netlist and shifts a pattern
        through every chain in Icarus at 100 MHz, then a capture edge, and
        asserts that the clock edges around each change of ``scan_en`` are at
-       least 11 functional periods apart
+       least 11 functional periods apart; a spare flop that a metal revision
+       uses must be on a chain, the others tied
      - a flop or clock gate with its enable tied off, a stopped clock, a
        broken chain, a shift clock of 8.88 ns, a spare flop whose enable is
-       not tied
+       not tied, a spare flop listed as used that no chain holds
    * - ``check-reset-x``
      - four-state simulation in Icarus, no control output unknown after
        reset, four seeds
@@ -183,13 +202,15 @@ fails.
      - each Liberty reads in OpenSTA and Yosys, and the hand-off SDC reads
        with the netlist and the Liberty alone in both modes at every corner
      - a Liberty cut short, with a renamed pin or with a pin's limit left
-       out, an SDC that sources a file
+       out, with an input's checks or an output's arcs not tables over both
+       transitions, an SDC that sources a file
    * - ``check-model-accuracy``
      - every port arc of each corner's Liberty within 10 ps of the routed
        netlist's own timing at that corner, with the specification's driver
-       and loads, half and twice the loads, and a weaker and a stronger
-       driver
-     - an arc moved by 11 ps at every point, a dropped arc, a file cut short
+       and loads, half and twice the loads, a weaker and a stronger driver,
+       and every input, ``clk_core`` included, at its ``max_transition``
+     - an arc moved by 11 ps at every point, single-valued checks on one
+       input, a clock without a limit, a dropped arc, a file cut short
    * - ``check-spares``
      - the spare groups on the routed database: count (1 to 2% of the
        placed cells), mix, tie-offs and open outputs, keep-outs, the four
@@ -198,7 +219,9 @@ fails.
      - a group removed, half the groups removed, a spare input on a signal,
        a spare output loaded, a group in the pin band or a pin channel, five
        central groups moved away, a revision cell removed, a spare flop's
-       enable on ``scan_en``, a missing database
+       enable on ``scan_en``, a missing database, and in the list of the
+       spares that a revision uses a spare still tied, an unknown spare and a
+       missing list
    * - ``check-row-timing``
      - two abutted Liberty models meet every neighbour path, and the
        tolerated neighbour skew
