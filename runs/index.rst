@@ -179,3 +179,33 @@ ideal.
      - 0
      - 53,828
      - 12,948
+   * - Metal revision 2, first routed trial: flag register in the ring
+     - working tree before ``46eed97``
+     - ECO stage (routes touched nets only), stage timing
+     - -22.6 (stage)
+     - -22.6
+     - +11.1 (stage)
+     - not run
+     - 0
+     - 53,828
+     - 12,948
+   * - Metal revision 2, second trial: flag register at the north edge
+     - ``46eed97``
+     - ECO GDS, SIGNOFF FAIL (gatesim, equiv, rtl: address and data flit nets swapped)
+     - +35.0
+     - 0
+     - +11.1
+     - not run
+     - 0
+     - 53,828
+     - 12,948
+   * - Metal revision 2, third trial: flit nets mended
+     - ``7eb8eab``
+     - ECO GDS, sign-off equiv, rtl, gatesim, frozen, slack and bench pass
+     - +35.0
+     - 0
+     - +11.1
+     - not run
+     - 0
+     - 53,828
+     - 12,948
