@@ -491,10 +491,10 @@ OCV and the 10% derate of the memories, so the chip sets the derate of
 clock-to-output arc, and the early arc carries ``sdf_cond : "early"``.
 
 The pin limits in the table below come from ``make views`` on the routed
-database of release 1.0, and the accuracy figures from the build of release
-1.1. The committed views of release 1.1 set each limit at least 0.05 below
-the largest value found, and their limits span 319.40 to 319.88 ps of slew
-and 25.60 to 92.09 fF over the three corners.
+database of release 1.0, and the accuracy figures from the views of metal
+revision 2. The committed views set each limit at least 0.05 below the
+largest value found, and their limits span 319.40 to 319.88 ps of slew and
+25.60 to 92.09 fF over the three corners, as in release 1.1.
 
 Pin limits
 ~~~~~~~~~~
@@ -570,18 +570,28 @@ that is not a positive number.
 Model accuracy
 ~~~~~~~~~~~~~~
 
+Each input's setup and hold check in the Liberty is a table over the data
+pin's transition and the clock pin's transition, from 5 to 320 ps, measured
+on the routed block at each pair with the sign-off derates and no driving
+cell. Each clock-to-output arc, late and early, is a table over the clock
+pin's transition and the load, anchored to the block's derated arrival at
+each clock transition and the specification's load. Inputs carry rise and
+fall capacitance ranges, since the early analysis sees the lighter pin. A
+Liberty session takes about 210 s at SS and TT and 105 s at FF on 4 threads.
+
 ``make check-model-accuracy`` compares every port arc of each corner's
-Liberty with OpenSTA on the routed netlist and that corner's SPEF, at five
-points of drivers and loads. The weak driver is the weakest RVT buffer, and
-the strong driver is the RVT buffer that gives the fastest edge into these
-pins. Each point is timed in a session of its own, four at a time, and the
-check takes about 100 s for the three corners.
+Liberty with OpenSTA on the routed netlist and that corner's SPEF, at six
+points. The weak driver is the weakest RVT buffer, and the strong driver is
+the RVT buffer that gives the fastest edge into these pins. At
+``input_limit`` every input, ``clk_core`` included, has its own
+``max_transition`` from the Liberty under test. Each point is timed in a
+session of its own, and the check takes about 120 s for the three corners.
 
 .. list-table::
    :header-rows: 1
 
    * - point
-     - input driver
+     - input driver or edge
      - load on ``west_*`` and ``east_*`` (fF)
      - load on ``north_*`` and ``scan_out`` (fF)
    * - ``specification``
@@ -604,17 +614,15 @@ check takes about 100 s for the three corners.
      - ``BUFx12f_ASAP7_75t_R``
      - 4
      - 10
+   * - ``input_limit``
+     - every input at its ``max_transition``
+     - 4
+     - 10
 
-Every arc is within the 10 ps limit at every point and corner but two: the
-setup of ``scan_en`` at SS with the ``BUFx12f`` driver is 12.84 ps (rise)
-and 11.04 ps (fall) pessimistic. ``scan_en`` drives the root buffer of its
-tree, a ``BUFx16f`` with a large input pin, so its arrival depends more on
-the driver's edge than any other input's does. This miss stands in
-``signoff/pending``. The table gives the worst error of an input arc (setup
-or hold) and of an output arc (clock-to-output) at each point, as the
-model's slack less the block's, so a negative error is pessimistic. The
-worst input arc is the setup of ``scan_en`` at every point except
-``weak_driver``, where it is its hold.
+Every arc of revision 2's views is within the 10 ps limit at every point and
+corner. The table gives the worst error of an input arc (setup or hold) and
+of an output arc (clock-to-output) at each point, as the model's slack less
+the block's, so a negative error is pessimistic.
 
 .. list-table::
    :header-rows: 1
@@ -624,40 +632,39 @@ worst input arc is the setup of ``scan_en`` at every point except
      - TT input / output (ps)
      - FF input / output (ps)
    * - ``specification``
-     - -8.81 / 0.00
-     - -6.18 / 0.00
-     - -4.65 / 0.00
+     - -0.15 / -0.02
+     - -0.11 / +0.03
+     - -0.11 / -0.03
    * - ``half_load``
-     - -8.81 / -0.54
-     - -6.18 / -0.56
-     - -4.65 / -0.56
+     - -0.15 / -0.56
+     - -0.11 / -0.58
+     - -0.11 / -0.59
    * - ``twice_load``
-     - -8.81 / +1.31
-     - -6.18 / +1.32
-     - -4.65 / +1.32
+     - -0.15 / +1.29
+     - -0.11 / +1.29
+     - -0.11 / +1.29
    * - ``weak_driver``
-     - +5.71 / 0.00
-     - +4.25 / 0.00
-     - +3.33 / 0.00
+     - -0.34 / -0.02
+     - +0.21 / +0.03
+     - -0.11 / -0.03
    * - ``strong_driver``
-     - -12.84 / 0.00
-     - -8.48 / 0.00
-     - -6.14 / 0.00
+     - -0.13 / -0.02
+     - -0.10 / +0.03
+     - -0.14 / -0.03
+   * - ``input_limit``
+     - -0.00 / +0.00
+     - -0.00 / -0.00
+     - +0.02 / -0.00
 
-The clock-to-output arcs are anchored to the block's arrivals at the
-specification's loads, so their error there is zero, and the loads do not
-change the input arcs. The model's setup and hold checks are single values,
-measured with the specification's driver, so they do not follow the edge at
-the pin. The checked drivers give edges of 8 to 30 ps at SS, and slower
-edges, up to the ``max_transition`` of the pins, are not checked. A slower
-edge delays the port buffer inside the macro, which the model does not
-show, so the model is optimistic there.
+With release 1.1's single-valued checks the same script found the
+``scan_en`` setup 12.84 ps pessimistic at SS with the strong driver, because
+its pin drives the large input of a ``BUFx16f``, and every input 36 to 45 ps
+optimistic at ``input_limit``.
 
-Not checked: the views in a chip-level place and route, the model's arcs
-with input edges slower than those of ``HB1xp67_ASAP7_75t_R`` or loads
-beyond twice the specification's, the clock's insertion delay with an edge
-at ``clk_core`` other than the ideal one that the views are written with,
-power in the Liberty, antenna data in the LEF (the kit has no antenna
-rules), and tools other than OpenSTA and Yosys reading the early arcs or the
-limits. The memories have a typical Liberty view only, so every figure that
-involves them is an estimate.
+Not checked: the views in a chip-level place and route, clock edges between
+the ideal one and the ``max_transition`` of ``clk_core``, the clock-tree path
+arcs of ``clk_core``, which stay single values for an ideal edge, loads
+beyond twice the specification's, power in the Liberty, antenna data in the
+LEF (the kit has no antenna rules), and tools other than OpenSTA and Yosys
+reading the early arcs or the limits. The memories have a typical Liberty
+view only, so every figure that involves them is an estimate.

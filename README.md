@@ -11,70 +11,71 @@ reads taps, skews and modes, and reads back two 256x32 capture memories.
 
 <img src="doc/images/routed.png" alt="routed layout" width="200">
 
-Routed layout (80.46 x 160.92 um) of release 1.1: pin bands outside the edges
+Routed layout (80.46 x 160.92 um) of release 1.2: pin bands outside the edges
 in the colour of their interface, registers in the same colours (FIR
-registers olive), macros dark grey with their pin edge in yellow, and the
-clock trunk and first branches from the south-west pin in red. Made by
-`make picture-routed` from the signed-off DEF.
+registers olive), macros dark grey with their pin edge in yellow, the clock
+trunk and first branches from the south-west pin in red, the 52 spare groups
+framed in lime and the eight metal revision cells in magenta. Made by
+`make picture-routed` from the DEF of metal revision 2.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit `97e60a6`: metal revision 1 of base layers that the
-same commit builds. `make signoff SIGNOFF_ARGS=--record` on a clean clone of
-`96389d0` rebuilt synthesis to the GDS of the base layers (metal revision 0),
-applied the metal-only ECO of `eco/revision_1.tcl` to the routed base and
-streamed its GDS. Its views session then stopped on a limit 0.0003 ps too
-generous, which `9d40702` mends; the same build went on at that commit, and
-the rebuilt views were committed in `5357acc`. On that build `signoff run
-signoff/tonbridge_sbr.toml` gave SIGNOFF PASS, with the frozen table judged
-against the saved base, and `--release` passed at `97e60a6`. The own scripts
-ran on the same database and all passed but one: the model-accuracy check
-finds the `scan_en` setup arc 12.8 ps pessimistic at SS with the stronger
-driver, which stands in `signoff/pending` (below). After `96389d0` no file
-that a flow stage reads changed, and the views were built at `9d40702`. The
-record is in runs, "Release 1.1".
+Release 1.2 is commit `RELEASE_COMMIT`: metal revision 2, made from the
+routed layout of metal revision 1 (release 1.1) by metal alone. It adds the
+sticky saturation flag `STATUS[6]` for the calibration firmware (Interface,
+section Registers), built from 37 spare cells, and sets the revision field
+to 2. Only the 87 nets that the patch touches were routed again, on M2 to
+M5; every other wire, and M6 to M9 with the vias V5 to V8 over the whole
+block, is exactly as in revision 1, as sign-off's frozen table judged it.
+`make signoff SIGNOFF_ARGS=--record` on a clean clone of `BUILD_COMMIT`
+rebuilt the base layers, revision 1 and revision 2 and gave RELEASE_VERDICTS.
+The record is in runs, "Release 1.2", and the making of the revision in
+runs, "Metal revision 2". Release 1.1 (`97e60a6`) stays buildable and is
+still judged by `signoff/tonbridge_sbr.toml` from the same checkout.
 
-Release 1.0 is commit `d9d6143` and stays buildable from it. Against it the
-base layers add a metal revision field (`STATUS[15:12]`, Interface, section
-Registers), 832 spare cells in 52 groups with every register within 13.4 um
-of a group, a planned `scan_en` tree, and memory clocks about 17 to 27 ps
-before the registers' mean instead of 60, which brings the skew with the
-memory pins from 75.5 to 44.5 ps. The Liberty views carry each pin's limit
-and were checked at five driver and load points.
+The hand-off views are those of revision 2, checked by
+`signoff/tonbridge_sbr_revision_2.toml`. Their setup and hold checks are now
+tables over the data and clock transitions, and their clock-to-output arcs
+tables over the clock transition and the load, so that the model follows
+the driver and clock edge of the chip. That closes release 1.1's one open
+item, the `scan_en` arc 12.8 ps off with a strong driver.
 
-| target | limit | release 1.1 (`97e60a6`) | release 1.0 (`d9d6143`) | source | state |
+| target | limit | release 1.2 (`RELEASE_COMMIT`) | release 1.1 (`97e60a6`) | source | state |
 |---|---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 at 888 ps (func), 10 ns (shift) | +35.0 ps (func), +4,063 ps (shift) | +30.5 ps, +2,216 ps | signoff slack | closed |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +11.1 ps (FF) | +11.5 ps | signoff slack | closed |
-| scan_en in the shift mode | as an input at 55% | +4,059 ps setup (SS), +65.1 ps hold (FF) over 3,096 endpoints, 4 or 5 buffers deep | +2,214 ps, +18.8 ps, a chain of about 66 | own path report | closed |
-| clock insertion at SS | <= 350 ps | 220.9 ps with the macro pins, 189.7 ps mean over the flops | 246.3 ps, 214.8 ps | own clock script, signoff clocks | closed |
-| clock skew | <= 80 ps | 37.3 ps over the flops, 44.5 ps with the macro pins (SS) | 27.1 ps, 75.5 ps | own clock script | closed |
-| port registers from the mean arrival | within 30 ps at SS and FF | 9.7 ps (SS), 11.8 ps (FF) | 11.6 ps, 8.6 ps | own clock script | closed |
-| clock pin slew at TT | <= 60 ps | 28.7 ps | 31.4 ps | signoff clocks | closed |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 at 888 ps (func), 10 ns (shift) | +35.0 ps (func), +4,063 ps (shift) | +35.0 ps, +4,063 ps | signoff slack | closed |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +11.1 ps (FF) | +11.1 ps | signoff slack | closed |
+| scan_en in the shift mode | as an input at 55% | SCANEN_FIG | +4,059 ps setup (SS), +65.1 ps hold (FF) | own path report | closed |
+| clock insertion at SS | <= 350 ps | CLOCK_INS | 220.9 ps with the macro pins, 189.7 ps mean over the flops | own clock script, signoff clocks | closed |
+| clock skew | <= 80 ps | CLOCK_SKEW | 37.3 ps over the flops, 44.5 ps with the macro pins (SS) | own clock script | closed |
+| port registers from the mean arrival | within 30 ps at SS and FF | PORT_SKEW | 9.7 ps (SS), 11.8 ps (FF) | own clock script | closed |
+| clock pin slew at TT | <= 60 ps | 28.7 ps | 28.7 ps | signoff clocks | closed |
 | port budgets (south 490, north 445, west and east 310 ps) | as the limits | in the SDC | in the SDC | signoff sdc | closed |
 | outline | height twice the width, at most 12,948 um2 | 80.46 x 160.92 um, 12,947.6 um2 | the same | signoff goals | closed |
-| starting utilisation | 54% | 53.6% at the floorplan, 59.1% routed | 53.8%, 58.6% | floorplan report, signoff placement | closed |
-| placed cells | about 48,000 | 53,828 (49,645 synthesised) | 53,173 (49,465) | signoff placement | closed |
-| spare cells | about 1 to 2% of the placed cells, every register within about 15 um of a group | 832 (1.55%) in 52 groups, farthest register 13.39 um | none | own spares script | closed |
+| placed cells | about 48,000 | 53,828 (49,855 synthesised) | 53,828 (49,645) | signoff placement | closed |
+| utilisation | 54% at the floorplan | 59.1% routed | 59.1% | signoff placement | closed |
+| spare cells | about 1 to 2% of the placed cells, every register within about 15 um of a group | 832 (1.55%) in 52 groups, farthest register 13.39 um; 37 used by revision 2, 795 left | 832, none used | own spares script | closed |
 | macro area | >= 1,170 um2 | 1,170.4 um2 | the same | signoff goals | closed |
-| SLVT share | <= 35% of cells | 1.2% | 1.5% | own SLVT script | closed |
+| SLVT share | <= 35% of cells | SLVT_FIG | 1.2% | own SLVT script | closed |
 | signal layers | M1 to M7, M8 and M9 for the grid | no signal above M7 | the same | signoff routing | closed |
-| static IR drop, each rail | <= 2% | 1.31% at 49.3 mW | 1.32% at 49.0 mW | signoff ir | closed |
+| static IR drop, each rail | <= 2% | 1.31% at 49.3 mW | 1.31% at 49.3 mW | signoff ir | closed |
 | DRC, LVS, routing | no marker | 0 router violations, DRC and LVS pass | the same | signoff | closed |
-| metal-only revision | base layers, pins, pin order, outline and clock tree unchanged | 0 cells added, 1 removed (the open tie cell), 0 resized, 0 moved; 1,071 nets rerouted | no revision | signoff frozen | closed |
+| metal-only revision | base layers, pins, pin order, outline and clock tree unchanged | 0 moved, 0 resized, 1 added and 2 removed (revision cells whose outputs joined or left a net); 87 nets rerouted, the patch's own | 0 added, 1 removed, 1,071 nets rerouted | signoff frozen, goals | closed |
+| held masks of revision 2 | M6 to M9 and V5 to V8 as in revision 1 | unchanged (frozen layers) | every mask changed | signoff frozen | closed |
+| ECO stage run time | none set | 408 s on 8 threads | 1,555 s | ECO report | recorded |
 | pin match, west against east | same offset and layer | database and LEF pass | the same | own floorplan and pin-match scripts | closed |
-| Liberty at SS, TT, FF | each port arc within 10 ps | 2 arcs over at one of 15 points: `scan_en` setup at SS with a `BUFx12f` driver, 12.8 ps (rise) and 11.0 ps (fall), model pessimistic; elsewhere worst 8.81 ps (SS) | worst 4.17 ps, at the specification's point only | own model-accuracy script | open |
-| scan | eight chains, every flop | 8 chains of 386 or 387, every bit shifted without error; 52 spare flops off the chains, tied | 8 chains | own scan script | closed |
-| no unknown control output after reset | Icarus, four-state | pass, 4 seeds | pass | own reset script | closed |
+| Liberty at SS, TT, FF | each port arc within 10 ps | every arc within 1.29 ps at 6 points (the five of 1.1 and every input at its max_transition) | 2 arcs over at 5 points (`scan_en`, 12.8 ps) | own model-accuracy script | closed |
+| scan | eight chains, every flop | SCAN_FIG | 8 chains of 386 or 387, 52 spare flops off the chains | own scan script | closed |
+| no unknown control output after reset | Icarus, four-state | pass | pass | own reset script | closed |
 | throughput | 4 samples per cycle | 4 | 4 | bench `workload` | closed |
 | latency at minimum skew | <= 15 cycles, equal in every instance | 12 in every instance | 12 | bench, row test | closed |
-| bit exact against the model | every output | 10 bench runs on RTL and both netlists, 6 row cases | the same | signoff bench and gatesim, row test | closed |
-| coverage, mutants, equivalence | as signoff's bars | pass | pass | signoff | closed |
+| bit exact against the model | every output | 11 bench runs on RTL and both netlists (revision 2), 6 row cases | 10 runs, 6 row cases | signoff bench and gatesim, row test | closed |
+| coverage, mutants, equivalence | as signoff's bars | pass (against the patched RTL) | pass | signoff | closed |
 
 Two abutted instances, timed on their Liberty views, meet every neighbour
-path and tolerate 69.6 ps of neighbour clock skew with the eastern
-clock later and 92.1 ps with it earlier (own row-timing script; 78.3 and
-83.6 ps in release 1.0).
+path and tolerate 72.4 ps of neighbour clock skew with the eastern clock
+later and 94.3 ps with it earlier (own row-timing script; 69.6 and 92.1 ps
+in release 1.1).
+
 
 The figures that involve the macros rest on their typical-only Liberty with a
 10% derate, and the power and drop add the specification's SRAM figures to
@@ -94,29 +95,33 @@ supply straps, reset, scan, power and the SRAM power figures.
 ## Build and test
 
 The test command is `make ci` (called by `.ci/run`). It checks that the
-committed cases equal what the model writes, runs the model's self-check,
-runs `signoff` on function (lock, design, bench, coverage, mutants), runs the
-row test of four instances, runs the flow through placement with the
-constraint and floorplan checks and their negative tests, runs the four-state
-reset simulation and the scan shift simulation on the placed netlist with
-their negative tests, and runs `signoff run --early` on the placed database.
-It takes about 25 minutes.
+committed cases of both metal revisions equal what the model writes, runs the
+model's self-check, runs `signoff` on function for revision 1 (lock, design,
+bench, coverage, mutants) and for revision 2 (lock, design, bench, on the
+patched copy of `make eco2-source`), runs the row test of four instances,
+runs the flow through placement with the constraint and floorplan checks and
+their negative tests, runs the four-state reset simulation and the scan shift
+simulation on the placed netlist with their negative tests, and runs `signoff
+run --early` on the placed database. On a clean clone it took 1,108 s (9
+passed) on 7 cores, beside a release build.
 
 | target | does |
 |---|---|
 | `make place` | synthesis, floorplan, power grid, scan swap, placement in `build/flow` |
 | `make ci-flow` | `place` and the constraint and floorplan checks |
 | `make gds` | clock tree, global and detailed routing, fill and the GDS of the base layers (metal revision 0) |
-| `make eco` | the metal-only ECO of `eco/revision_1.tcl` on the routed base, its GDS in `build/eco`, and the RTL's revision synthesised for equivalence (`ECO_PATCH=` names another patch) |
-| `make views` | the hand-off views in `build/views`; `make update-views` copies the LEF and Liberty to `views/` |
-| `make signoff` | everything from a clean checkout to the GDS of metal revision 1 and the views, then `signoff run signoff/tonbridge_sbr.toml` and the own checks (`SIGNOFF_ARGS=--record` records the figures) |
+| `make eco` | metal revision 1: the ECO of `eco/revision_1.tcl` on the routed base, its GDS in `build/eco`, and the committed RTL synthesised for equivalence |
+| `make eco2-source` | the RTL and bench of metal revision 2 (`eco/revision_2_*.patch` on a copy) and its design description, in `build/eco2` |
+| `make eco2` | metal revision 2: `eco/revision_2.tcl` on the routed revision 1, only the touched nets routed again, its GDS in `build/eco2`, and the patched RTL synthesised for equivalence |
+| `make views` | the hand-off views of revision 2 in `build/views`; `make update-views` copies the LEF and Liberty to `views/` |
+| `make signoff` | everything from a clean checkout to both metal revisions and the views, then `signoff run` on `signoff/tonbridge_sbr.toml` (revision 1) and `signoff/tonbridge_sbr_revision_2.toml` (revision 2) and the own checks on revision 2 (`SIGNOFF_ARGS=--record` records the figures) |
 | `make own-checks` | the own scripts with their negative tests |
 | `make pin-order` | the pin table |
-| `make picture-routed` | the layout picture above |
-| `tests/row/run.sh` | the row test |
-| `python3 model/gen_cases.py` | the bench cases, for the RTL's `TAPS` |
+| `make picture-routed`, `make picture-nets` | the layout picture above, and the picture of revision 2's new wires in the run record |
+| `tests/row/run.sh` | the row test (`ROW_REVISION=2` for revision 2) |
+| `python3 model/gen_cases.py` | the bench cases, for the RTL's `TAPS` (`--revision 2` for revision 2) |
 
-A whole `make signoff` takes about 85 minutes on 8 threads, 26 of them in the ECO stage.
+A whole `make signoff` takes MAKE_SIGNOFF_TIME on 8 threads.
 
 Tools: the machine's `signoff` command, which is the project's sign-off (only
 SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD and OpenSTA,
@@ -149,29 +154,30 @@ records are in `runs/`.
   of `scan_en` 9.77 ns apart; the scan shift simulation asserts this for its
   own stimulus, and the shift mode of sign-off times `scan_en` at 10 ns.
 - Synthesis merges the ten reset copies of the RTL into three registers.
-- The Liberty views were checked at five driver and load points (the
-  specification's, half and twice its loads, an `HB1xp67` and a `BUFx12f`
-  driver), carry no power tables, and were not used in a chip-level place and
-  route. Their setup and hold checks are single values: with plain input
-  edges instead of a driver cell, a run on the release 1.0 layout found the
-  model optimistic by 7.0 ps at 40 ps edges, 11.6 ps at 60 ps, 19.4 ps at
-  100 ps and 48.1 ps at the 320 ps `max_transition` (SS,
-  `west_gradient_tap[1]` setup). The checked drivers give edges of about 8 to
-  30 ps, so a chip must keep its edges into the macro near those.
-- The Liberty's `scan_en` setup check is 12.8 ps pessimistic at SS with a
-  `BUFx12f` driver, over the 10 ps limit (`signoff/pending`). The pin drives
-  the `BUFx16f` root of the enable tree, whose large input makes the arrival
-  follow the driver's edge, which the view's single-valued check does not.
-  A port buffer of the usual size in front of the root would mend it; it
-  changes the base layers and was not built.
-- The ECO stage removes every signal wire and routes the whole block again
-  within the kept global routes, because the detailed router, started from
-  the base's wires, reported over a million markers in its first pass
-  (runs, "Incremental route of a metal ECO"). A metal revision therefore
-  may change wires on every signal layer. In release 1.1 the router gave
-  nearly the base's wires again, and the frozen table counts 1,071 nets as
-  rerouted (27,250 in a trial on the layout of release 1.0).
-- `check_spares` fails on a spare that a later fix uses, because it is no
-  longer tied low or its output has a load. A metal revision that uses spares
-  must list them in that script. Its mix and keep-out sizes are written in
-  both the placement script and the check, which fails if they drift apart.
+- The Liberty views were checked at six driver, load and edge points and
+  carry no power tables, and they were not used in a chip-level place and
+  route. Clock edges between the ideal one and the 320 ps limit are not
+  compared, and `clk_core`'s clock-tree path arcs remain single values for
+  an ideal edge (about 20 ps more insertion at a 320 ps edge at SS, judged
+  from the output arrivals; the model-accuracy script does not compare the
+  clock pin).
+- Metal revision 1 was made by the first ECO stage, which removes every
+  signal wire and routes the whole block again, so revision 1 changed every
+  metal mask (1,071 nets rerouted). It stays that way so that release 1.1
+  rebuilds exactly. The stage of revision 2 holds every untouched wire.
+- The stage of revision 2 routes each touched net again in full, including
+  the `scan_en` leaf that the flag's register joins. The router sees the
+  held clock nets' double-spacing rule only as default-spacing obstacles, so
+  a new wire may stand closer to a clock wire than that rule intends;
+  sign-off's DRC passes. In its result the held nets carry no global-route
+  guides.
+- The source nets of revision 2 were found by a scratch random-simulation
+  search, which is not kept; the equivalence check of sign-off is what
+  proves the mapping. The search first mistook the ring's address flit for
+  its data flit, which sign-off caught (runs, "Metal revision 2").
+- Three spares of revision 2 have two pins on one net (an AO22 and an OAI22
+  used as 2-input gates).
+- `check_spares` and `check_scan` must be told which spares a metal revision
+  uses; they read the list that the ECO stage writes. Their mix and keep-out
+  sizes are written in both the placement script and the check, which fails
+  if they drift apart.
