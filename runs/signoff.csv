@@ -13,3 +13,17 @@ tonbridge_sbr,setup_slack_ns,0.034958
 tonbridge_sbr,synth_cells,49645
 tonbridge_sbr,timed_endpoints,16202
 tonbridge_sbr,wire_length_um,255796
+tonbridge_sbr_revision_2,bench_latency_cycles,12
+tonbridge_sbr_revision_2,bench_output_samples_per_cycle,4
+tonbridge_sbr_revision_2,cell_area_um2,6382.96
+tonbridge_sbr_revision_2,core_area_um2,12904.2
+tonbridge_sbr_revision_2,die_area_um2,12947.6
+tonbridge_sbr_revision_2,excepted_endpoints,0
+tonbridge_sbr_revision_2,exceptions,1
+tonbridge_sbr_revision_2,hold_slack_ns,0.011107
+tonbridge_sbr_revision_2,period_ns,0.888
+tonbridge_sbr_revision_2,power_mw,49.3315
+tonbridge_sbr_revision_2,setup_slack_ns,0.035012
+tonbridge_sbr_revision_2,synth_cells,49855
+tonbridge_sbr_revision_2,timed_endpoints,16207
+tonbridge_sbr_revision_2,wire_length_um,256682
