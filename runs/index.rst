@@ -209,3 +209,13 @@ ideal.
      - 0
      - 53,828
      - 12,948
+   * - Release 1.2, clean clone: base layers, metal revision 1, metal revision 2 by the ECO stage that holds untouched wires
+     - ``817b0a2`` (flow and views), sign-off at ``d6b3f4f``
+     - ECO GDS of both revisions, views, SIGNOFF PASS for both configurations, ``--release`` PASS for revision 2, own scripts pass
+     - +35.0
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 53,828
+     - 12,948

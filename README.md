@@ -20,17 +20,21 @@ framed in lime and the eight metal revision cells in magenta. Made by
 
 ## Release 1.2
 
-Release 1.2 is built from commit `817b0a2`: metal revision 2, made from the
+Release 1.2 is commit `d6b3f4f`: metal revision 2, made from the
 routed layout of metal revision 1 (release 1.1) by metal alone. It adds the
 sticky saturation flag `STATUS[6]` for the calibration firmware (Interface,
 section Registers), built from 37 spare cells, and sets the revision field
 to 2. Only the 87 nets that the patch touches were routed again, on M2 to
 M5; every other wire, and M6 to M9 with the vias V5 to V8 over the whole
 block, is exactly as in revision 1, as sign-off's frozen table judged it.
-`make signoff SIGNOFF_ARGS=--record` on a clean clone of `817b0a2` is
-running; until its verdicts are recorded here, the figures below come from
-the third trial of revision 2 on the revision 1 of release 1.1 (runs, "Metal
-revision 2"), and the release is not signed off.
+`make signoff SIGNOFF_ARGS=--record` on a clean clone of `817b0a2`
+rebuilt the base layers, revision 1 and revision 2 (about 106 minutes on 8
+threads) and gave SIGNOFF PASS for both configurations, with revision 2's
+frozen table judged against revision 1, and every own script and negative
+test passed on revision 2. The recorded figures were committed in `d6b3f4f`,
+which changes no file that a flow stage reads, and `signoff run
+signoff/tonbridge_sbr_revision_2.toml --release` on the same build gave
+SIGNOFF PASS (31 passed, record 16 of 16). No item is open: `signoff/pending` is empty.
 The record is in runs, "Release 1.2", and the making of the revision in
 runs, "Metal revision 2". Release 1.1 (`97e60a6`) stays buildable and is
 still judged by `signoff/tonbridge_sbr.toml` from the same checkout.
@@ -42,14 +46,14 @@ tables over the clock transition and the load, so that the model follows
 the driver and clock edge of the chip. That closes release 1.1's one open
 item, the `scan_en` arc 12.8 ps off with a strong driver.
 
-| target | limit | release 1.2 (trial of `7eb8eab`) | release 1.1 (`97e60a6`) | source | state |
+| target | limit | release 1.2 (`d6b3f4f`) | release 1.1 (`97e60a6`) | source | state |
 |---|---|---|---|---|---|
 | setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 at 888 ps (func), 10 ns (shift) | +35.0 ps (func), +4,063 ps (shift) | +35.0 ps, +4,063 ps | signoff slack | closed |
 | hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +11.1 ps (FF) | +11.1 ps | signoff slack | closed |
-| scan_en in the shift mode | as an input at 55% | as release 1.1 (not yet measured on revision 2) | +4,059 ps setup (SS), +65.1 ps hold (FF) | own path report | closed |
-| clock insertion at SS | <= 350 ps | 189.8 ps mean over the flops (signoff) | 220.9 ps with the macro pins, 189.7 ps mean over the flops | own clock script, signoff clocks | closed |
-| clock skew | <= 80 ps | 37.3 ps over the flops (signoff) | 37.3 ps over the flops, 44.5 ps with the macro pins (SS) | own clock script | closed |
-| port registers from the mean arrival | within 30 ps at SS and FF | 13.2 ps (signoff port skew) | 9.7 ps (SS), 11.8 ps (FF) | own clock script | closed |
+| scan_en in the shift mode | as an input at 55% | +4,063 ps setup (SS), +11.1 ps hold (FF) over every shift endpoint; the tree of 1.1 with one pin added on one leaf |  +4,059 ps setup (SS), +65.1 ps hold (FF) | own path report | closed |
+| clock insertion at SS | <= 350 ps | 221.2 ps with the macro pins, 190.1 ps mean over the flops | 220.9 ps with the macro pins, 189.7 ps mean over the flops | own clock script, signoff clocks | closed |
+| clock skew | <= 80 ps | 37.3 ps over the flops, 44.5 ps with the macro pins (SS) | 37.3 ps over the flops, 44.5 ps with the macro pins (SS) | own clock script | closed |
+| port registers from the mean arrival | within 30 ps at SS and FF | 9.7 ps (SS), 11.7 ps (FF) | 9.7 ps (SS), 11.8 ps (FF) | own clock script | closed |
 | clock pin slew at TT | <= 60 ps | 28.7 ps | 28.7 ps | signoff clocks | closed |
 | port budgets (south 490, north 445, west and east 310 ps) | as the limits | in the SDC | in the SDC | signoff sdc | closed |
 | outline | height twice the width, at most 12,948 um2 | 80.46 x 160.92 um, 12,947.6 um2 | the same | signoff goals | closed |
@@ -66,7 +70,7 @@ item, the `scan_en` arc 12.8 ps off with a strong driver.
 | ECO stage run time | none set | 408 s on 8 threads | 1,555 s | ECO report | recorded |
 | pin match, west against east | same offset and layer | database and LEF pass | the same | own floorplan and pin-match scripts | closed |
 | Liberty at SS, TT, FF | each port arc within 10 ps | every arc within 1.29 ps at 6 points (the five of 1.1 and every input at its max_transition) | 2 arcs over at 5 points (`scan_en`, 12.8 ps) | own model-accuracy script | closed |
-| scan | eight chains, every flop | 8 chains of 386 or 387 with the flag's register, every bit shifted without error (trial netlist) | 8 chains of 386 or 387, 52 spare flops off the chains | own scan script | closed |
+| scan | eight chains, every flop | 8 chains of 386 or 387, the flag's register on one, every bit shifted without error; 51 spare flops off the chains, tied | 8 chains of 386 or 387, 52 spare flops off the chains | own scan script | closed |
 | no unknown control output after reset | Icarus, four-state | pass | pass | own reset script | closed |
 | throughput | 4 samples per cycle | 4 | 4 | bench `workload` | closed |
 | latency at minimum skew | <= 15 cycles, equal in every instance | 12 in every instance | 12 | bench, row test | closed |
@@ -123,7 +127,7 @@ passed) on 7 cores, beside a release build.
 | `tests/row/run.sh` | the row test (`ROW_REVISION=2` for revision 2) |
 | `python3 model/gen_cases.py` | the bench cases, for the RTL's `TAPS` (`--revision 2` for revision 2) |
 
-A whole `make signoff` takes about two hours on 8 threads.
+A whole `make signoff` takes about 106 minutes on 8 threads, 23 of them in the ECO stage of revision 1 and 6 in that of revision 2.
 
 Tools: the machine's `signoff` command, which is the project's sign-off (only
 SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD and OpenSTA,
