@@ -50,7 +50,7 @@ item, the `scan_en` arc 12.8 ps off with a strong driver.
 |---|---|---|---|---|---|
 | setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 at 888 ps (func), 10 ns (shift) | +35.0 ps (func), +4,063 ps (shift) | +35.0 ps, +4,063 ps | signoff slack | closed |
 | hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +11.1 ps (FF) | +11.1 ps | signoff slack | closed |
-| scan_en in the shift mode | as an input at 55% | +4,063 ps setup (SS), +11.1 ps hold (FF) over every shift endpoint; the tree of 1.1 with one pin added on one leaf |  +4,059 ps setup (SS), +65.1 ps hold (FF) | own path report | closed |
+| scan_en in the shift mode | as an input at 55% | +4,063 ps setup (SS) and +11.1 ps hold (FF) over every endpoint of the shift mode; the tree of 1.1 with one pin added on one leaf, its own path report not rerun | +4,059 ps setup (SS), +65.1 ps hold (FF) over the enable's 3,096 endpoints | signoff slack (shift); own path report in 1.1 | closed |
 | clock insertion at SS | <= 350 ps | 221.2 ps with the macro pins, 190.1 ps mean over the flops | 220.9 ps with the macro pins, 189.7 ps mean over the flops | own clock script, signoff clocks | closed |
 | clock skew | <= 80 ps | 37.3 ps over the flops, 44.5 ps with the macro pins (SS) | 37.3 ps over the flops, 44.5 ps with the macro pins (SS) | own clock script | closed |
 | port registers from the mean arrival | within 30 ps at SS and FF | 9.7 ps (SS), 11.7 ps (FF) | 9.7 ps (SS), 11.8 ps (FF) | own clock script | closed |
@@ -67,7 +67,7 @@ item, the `scan_en` arc 12.8 ps off with a strong driver.
 | DRC, LVS, routing | no marker | 0 router violations, DRC and LVS pass | the same | signoff | closed |
 | metal-only revision | base layers, pins, pin order, outline and clock tree unchanged | 0 moved, 0 resized, 1 added and 2 removed (revision cells whose outputs joined or left a net); 87 nets rerouted, the patch's own | 0 added, 1 removed, 1,071 nets rerouted | signoff frozen, goals | closed |
 | held masks of revision 2 | M6 to M9 and V5 to V8 as in revision 1 | unchanged (frozen layers) | every mask changed | signoff frozen | closed |
-| ECO stage run time | none set | 408 s on 8 threads | 1,555 s | ECO report | recorded |
+| ECO stage run time | none set | 359 s on 8 threads (408 s in the trial) | 1,555 s | ECO report | recorded |
 | pin match, west against east | same offset and layer | database and LEF pass | the same | own floorplan and pin-match scripts | closed |
 | Liberty at SS, TT, FF | each port arc within 10 ps | every arc within 1.29 ps at 6 points (the five of 1.1 and every input at its max_transition) | 2 arcs over at 5 points (`scan_en`, 12.8 ps) | own model-accuracy script | closed |
 | scan | eight chains, every flop | 8 chains of 386 or 387, the flag's register on one, every bit shifted without error; 51 spare flops off the chains, tied | 8 chains of 386 or 387, 52 spare flops off the chains | own scan script | closed |
@@ -81,7 +81,6 @@ Two abutted instances, timed on their Liberty views, meet every neighbour
 path and tolerate 72.4 ps of neighbour clock skew with the eastern clock
 later and 94.3 ps with it earlier (own row-timing script; 69.6 and 92.1 ps
 in release 1.1).
-
 
 The figures that involve the macros rest on their typical-only Liberty with a
 10% derate, and the power and drop add the specification's SRAM figures to
