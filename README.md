@@ -107,8 +107,8 @@ patched copy of `make eco2-source`), runs the row test of four instances,
 runs the flow through placement with the constraint and floorplan checks and
 their negative tests, runs the four-state reset simulation and the scan shift
 simulation on the placed netlist with their negative tests, and runs `signoff
-run --early` on the placed database. On a clean clone it took 1,108 s (9
-passed) on 7 cores, beside a release build.
+run --early` on the placed database. On a clean clone of `cb7f879` it passed 9 of 9
+in 1,024 s.
 
 | target | does |
 |---|---|
