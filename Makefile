@@ -3,9 +3,20 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
 export FLOW_HOME ?= /opt/orfs/flow
-export RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
+# speed grade: empty for the base part; GRADE=1250 builds the 1.25 GHz grade from the RTL of
+# metal revision 2, which make eco2-source patches into a copy, in a build folder of its own
+export GRADE ?=
+ifeq ($(GRADE),)
+export RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FLOW := build/flow
+SYNTH_DIR := build/synth
+else
+export RTL_FILES := $(sort $(wildcard build/eco2/source/rtl/*.sv))
+FLOW := build/grade_$(GRADE)/flow
+SYNTH_DIR := build/grade_$(GRADE)/synth
+endif
+
 LOGS := $(FLOW)/logs
 REPORTS := $(FLOW)/reports
 KIT := build/kit
@@ -16,9 +27,11 @@ YOSYS := yosys
 # A stage is redone when the content of its inputs changes, never their dates: each stamp
 # is named after a hash of the stage's scripts, its part of flow/settings.tcl and the hash of
 # the stage before it.
-STAGE_HEADINGS := synthesis|floorplan|power grid|scan|placement|clock tree|routing|final|eco
+# A speed grade's own section of the settings counts in each of its stages.
+STAGE_HEADINGS := synthesis|floorplan|power grid|scan|placement|clock tree|routing|final|eco|grade
 stage_hash = $(shell { echo '$(2)'; echo $(1); \
-    awk -v part='$(3)' '/^\# ($(STAGE_HEADINGS))$$/ { section = substr($$0, 3) } section == "" || section == part' flow/settings.tcl; \
+    awk -v part='$(3)' -v grade='$(GRADE)' '/^\# ($(STAGE_HEADINGS))$$/ { section = substr($$0, 3) } \
+        section == "" || section == part || (grade != "" && section == "grade")' flow/settings.tcl; \
     cat $(1); } | sha256sum | cut -c1-16)
 
 SYNTH_HASH := $(call stage_hash,$(RTL_FILES) flow/synth.tcl,,synthesis)
@@ -47,7 +60,7 @@ KIT_STAMP := $(KIT)/kit.stamp
 # run one stage: drop its old stamp, log, time, and stamp on success
 define run_stage
 	rm -f $(FLOW)/$(1).*.stamp
-	mkdir -p $(LOGS) $(REPORTS) build/synth
+	mkdir -p $(LOGS) $(REPORTS) $(SYNTH_DIR)
 	@echo "stage $(1)"
 	/usr/bin/time -f "$(1) %e s %M kB" -o $(REPORTS)/$(1)_time.txt $(2) > $(LOGS)/$(1).log 2>&1 \
 	    || { tail -30 $(LOGS)/$(1).log; exit 1; }
@@ -133,6 +146,11 @@ define stream_gds
 endef
 $(GDS_STAMP): | $(FINAL_STAMP)
 	$(call stream_gds,$(FLOW),10_gds)
+
+# speed grade 1250, from synthesis to GDS in its own folder
+.PHONY: grade
+grade: eco2-source
+	$(MAKE) GRADE=1250 gds
 
 # sign-off of both metal revisions, revision 1 from its own configuration and revision 2, whose
 # layout the hand-off views and the project's own checks come from; a failure of any part fails

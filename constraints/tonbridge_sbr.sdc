@@ -11,9 +11,13 @@ if {$mode ni {func shift flow}} {
     error "unknown mode $mode"
 }
 
-# clk_core
+# clk_core; a speed grade gives its functional period as core_period
 if {$mode eq "shift"} {
     set period 10000
+} elseif {[info exists ::core_period]} {
+    set period $::core_period
+} elseif {[info exists ::env(core_period)]} {
+    set period $::env(core_period)
 } else {
     set period 888
 }

@@ -162,3 +162,19 @@ foreach vt {L SL R} {
 
 # eco
 set eco_dir build/eco
+
+# grade
+# speed grade 1250: clk_core at 800 ps, with the outline, pins, macros and spares of the base
+# part, synthesised from the RTL of metal revision 2 in its own build folder
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
+if {$grade ni {"" 1250}} {
+    error "unknown speed grade $grade"
+}
+if {$grade eq "1250"} {
+    set synth_dir build/grade_1250/synth
+    set flow_dir build/grade_1250/flow
+    set report_dir $flow_dir/reports
+    set base_metal_revision 2
+    set core_period 800
+    set synth_period 800
+}
