@@ -1,7 +1,7 @@
 source flow/settings.tcl
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$flow_dir/6_final.odb"}]
 set check_corners [expr {[info exists ::env(CHECK_CORNERS)] ? $::env(CHECK_CORNERS) : $corners}]
-set work_dir build/own/clock
+set work_dir [expr {[info exists ::env(CHECK_WORK_DIR)] ? $::env(CHECK_WORK_DIR) : "build/own/clock"}]
 set rcx_rules $platform_dir/rcx_patterns.rules
 set max_insertion 350.0
 set max_skew 80.0

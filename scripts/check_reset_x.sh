@@ -3,12 +3,14 @@ set -u
 cd "$(dirname "$0")/.."
 
 build=build/own/reset_x
+design=design.json
 swaps=()
 defines=()
 plusargs=()
 while [ $# -gt 0 ]; do
   case $1 in
     --build) build=$2; shift 2 ;;
+    --design) design=$2; shift 2 ;;
     --swap) swaps+=("$2"); shift 2 ;;
     --define) defines+=("-D$2"); shift 2 ;;
     +*) plusargs+=("$1"); shift ;;
@@ -17,9 +19,9 @@ while [ $# -gt 0 ]; do
 done
 mkdir -p "$build"
 
-# the design's files in the order of design.json, with any file swapped for a bad copy
-if ! sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'); then
-  echo "FAIL design.json gives no file list"
+# the design's files in the order of its description, with any file swapped for a bad copy
+if ! sources=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design"); then
+  echo "FAIL $design gives no file list"
   exit 1
 fi
 for swap in "${swaps[@]}"; do

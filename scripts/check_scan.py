@@ -15,7 +15,6 @@ BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-FUNCTIONAL_PERIOD_PS = 888
 MULTICYCLE = 11
 
 
@@ -357,7 +356,7 @@ endmodule
 """
 
 
-def testbench(path, ports, traced, extra, seed, period_ps):
+def testbench(path, ports, traced, extra, seed, period_ps, functional_period_ps):
     generator = random.Random(seed)
     cycles = max(len(order) for order, _, _ in traced) + extra
     widths = {}
@@ -386,7 +385,7 @@ def testbench(path, ports, traced, extra, seed, period_ps):
         handle.write(BENCH.format(declarations="\n".join(declarations), connections=",\n".join(connections),
                                   chains=len(traced), cycles=cycles, patterns="\n".join(patterns),
                                   settings="\n".join(settings), half_period=f"{period_ps / 2000:.3f}",
-                                  spacing_ns=f"{MULTICYCLE * FUNCTIONAL_PERIOD_PS / 1000:.3f}"))
+                                  spacing_ns=f"{MULTICYCLE * functional_period_ps / 1000:.3f}"))
     return cycles
 
 
@@ -428,6 +427,8 @@ def main():
     parser.add_argument("--extra", type=int, default=96, help="cycles beyond the longest chain")
     parser.add_argument("--timeout", type=int, default=1200)
     parser.add_argument("--period", type=int, default=10000, help="shift clock period in ps")
+    parser.add_argument("--functional-period", type=int, default=888,
+                        help="functional clock period in ps, which sets the spacing of scan_en")
     parser.add_argument("--used-spares", help="spare cells that a metal revision uses, one a line")
     arguments = parser.parse_args()
     os.chdir(ROOT)
@@ -435,6 +436,8 @@ def main():
 
     failures = []
     try:
+        if arguments.functional_period <= 0:
+            raise CheckError(f"the functional period {arguments.functional_period} ps is not positive")
         netlist_path = arguments.netlist
         if netlist_path is None:
             if not os.path.exists(arguments.database):
@@ -505,7 +508,8 @@ def main():
                    f"chains {' '.join(str(length) for length in lengths)}")
         if all(complete for _, _, complete in traced):
             bench = os.path.join(arguments.build, "scan_shift_tb.sv")
-            cycles = testbench(bench, ports, traced, arguments.extra, arguments.seed, arguments.period)
+            cycles = testbench(bench, ports, traced, arguments.extra, arguments.seed, arguments.period,
+                               arguments.functional_period)
             status, output = simulate(arguments.build, netlist_path, models, bench, instances, arguments.timeout)
             results = re.findall(r"^chain (\d+): length (\d+), (\d+) bits checked, (\d+) wrong$", output, re.M)
             for line in re.findall(r"^wrong bit: .*$", output, re.M):

@@ -39,11 +39,17 @@ step function signoff run signoff/tonbridge_sbr.toml --only lock,design,bench,co
   --out build/signoff/ci-function -j 8
 step function-revision-2 bash -c "make eco2-source && signoff run signoff/tonbridge_sbr_revision_2.toml \
   --only lock,design,bench --out build/signoff/ci-function-revision-2 -j 8"
+# speed grade 1250, whose bench runs at its own 0.8 ns
+step function-1250 bash -c "make build/grade_1250/design.json && signoff run signoff/tonbridge_sbr_1250.toml \
+  --only lock,design,bench --out build/signoff/ci-function-1250 -j 8"
 step row tests/row/run.sh
 step flow make ci-flow
 step reset-x make check-reset-x test-check-reset-x
 step scan make check-scan test-check-scan
 step early signoff run signoff/tonbridge_sbr.toml --early build/flow/5_place.odb --out build/signoff/ci-early
+step flow-1250 make grade-place
+step early-1250 signoff run signoff/tonbridge_sbr_1250.toml --early build/grade_1250/flow/5_place.odb \
+  --out build/signoff/ci-early-1250
 
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"

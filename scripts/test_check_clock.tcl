@@ -1,6 +1,6 @@
 source flow/settings.tcl
 set source_db [expr {[info exists ::env(SOURCE_DB)] ? $::env(SOURCE_DB) : "$flow_dir/6_cts.odb"}]
-set bad_dir build/own/bad
+set bad_dir [expr {[info exists ::env(BAD_DIR)] ? $::env(BAD_DIR) : "build/own/bad"}]
 set cases {
     late_port_register {FAIL [0-9]+ of [0-9]+ port registers lie more than 30 ps from the mean}
     late_root {FAIL insertion delay [0-9.]+ ps is above 350 ps}

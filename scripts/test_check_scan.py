@@ -7,7 +7,6 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-BAD = "build/own/bad"
 
 # each bad netlist must fail the check, with the expected message
 CASES = {
@@ -18,6 +17,7 @@ CASES = {
     "fast_enable_change": r"FAIL scan_en changed 2 times between edges under 11 functional periods apart",
     "spare_enable_untied": r"FAIL 1 spare flops have SE not tied low, among them spare_\w+ \(scan_en\)",
     "used_spare_off_chain": r"FAIL 1 scan flops are on no chain, among them \['spare_g00_flop_0'\]",
+    "functional_period_zero": r"FAIL the functional period 0 ps is not positive",
 }
 
 
@@ -78,7 +78,7 @@ def damage(case, text):
         return reconnect(text, r"ICG\w+", "SE", "1'b0", busiest_gate(text))
     if case == "stopped_clock":
         return reconnect(text, r"SDFH\w+", "CLK", "1'b0", middle)
-    if case in ("fast_enable_change", "used_spare_off_chain"):
+    if case in ("fast_enable_change", "used_spare_off_chain", "functional_period_zero"):
         return text
     if case == "spare_enable_untied":
         return reconnect(text, r"SDFH\w+", "SE", "scan_en", spare=True)
@@ -88,22 +88,29 @@ def damage(case, text):
     raise SystemExit(f"test_check_scan: no case {case}")
 
 
-def run(case, netlist):
+def run(case, netlist, bad_dir, functional_period):
     with open(netlist) as handle:
         text = handle.read()
-    bad = os.path.join(BAD, f"scan_{case}.v")
+    bad = os.path.join(bad_dir, f"scan_{case}.v")
     with open(bad, "w") as handle:
         handle.write(damage(case, text))
+    period = ["--functional-period", str(functional_period)]
     # the good netlist, shifted with a clock of 10 functional periods
-    extra = ["--period", "8880"] if case == "fast_enable_change" else []
+    if case == "fast_enable_change":
+        period += ["--period", str(10 * functional_period)]
+    # a period of zero would let any spacing of scan_en pass
+    if case == "functional_period_zero":
+        period = ["--functional-period", "0"]
     # a spare flop said to be used by a metal revision, though no chain holds it
+    extra = []
     if case == "used_spare_off_chain":
-        used = os.path.join(BAD, f"scan_{case}.txt")
+        used = os.path.join(bad_dir, f"scan_{case}.txt")
         with open(used, "w") as handle:
             handle.write("spare_g00_flop_0\n")
         extra = ["--used-spares", used]
     result = subprocess.run([sys.executable, "scripts/check_scan.py", "--netlist", bad,
-                             "--build", os.path.join(BAD, f"scan_{case}")] + extra, capture_output=True, text=True)
+                             "--build", os.path.join(bad_dir, f"scan_{case}")] + period + extra,
+                            capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
 
@@ -111,22 +118,28 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", help="good netlist to damage; else the one check_scan.py wrote")
     parser.add_argument("--database", default="build/flow/5_place.odb")
+    parser.add_argument("--functional-period", type=int, default=888, help="functional clock period in ps")
+    parser.add_argument("--bad", default="build/own/bad", help="folder of the bad netlists and their runs")
+    parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
     os.chdir(ROOT)
-    os.makedirs(BAD, exist_ok=True)
+    os.makedirs(arguments.bad, exist_ok=True)
 
     netlist = arguments.netlist
     if netlist is None:
-        netlist = os.path.join(BAD, "scan_good", "netlist.v")
+        netlist = os.path.join(arguments.bad, "scan_good", "netlist.v")
         result = subprocess.run([sys.executable, "scripts/check_scan.py", "--database", arguments.database,
-                                 "--build", os.path.join(BAD, "scan_good")], capture_output=True, text=True)
+                                 "--build", os.path.join(arguments.bad, "scan_good"),
+                                 "--functional-period", str(arguments.functional_period)],
+                                capture_output=True, text=True)
         print(result.stdout.strip().splitlines()[-1] if result.stdout.strip() else "no output")
         if result.returncode:
             print("test_check_scan: the check must pass on the good netlist first")
             return 1
 
-    with ThreadPoolExecutor(max_workers=4) as pool:
-        outcomes = dict(zip(CASES, pool.map(lambda case: run(case, netlist), CASES)))
+    with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        outcomes = dict(zip(CASES, pool.map(
+            lambda case: run(case, netlist, arguments.bad, arguments.functional_period), CASES)))
     failed = 0
     for case, expected in CASES.items():
         status, output = outcomes[case]
