@@ -301,6 +301,13 @@ report_slack $report
 
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin
+if {$slvt_flop_swap} {
+    set slvt_flop_margin $cts_setup_margin
+    source flow/slvt_flops.tcl
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $cts_setup_margin
+    repair_timing -hold -hold_margin $cts_hold_margin
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -28,6 +28,13 @@ report_slack $report
 repair_design
 repair_timing -setup -setup_margin $groute_setup_margin
 repair_timing -hold -hold_margin $groute_hold_margin
+if {$slvt_flop_swap} {
+    set slvt_flop_margin $groute_setup_margin
+    source flow/slvt_flops.tcl
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin $groute_setup_margin
+    repair_timing -hold -hold_margin $groute_hold_margin
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/7_groute_congestion_repair.rpt

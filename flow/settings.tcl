@@ -147,6 +147,8 @@ set macro_clock_reach 40
 # had 6 ps; repair after the tree aims 25 ps above zero so that routing leaves 5 ps or more
 set cts_setup_margin 25
 set cts_hold_margin 15
+# a speed grade gives the scan flops of the paths under the margin SLVT after each setup repair
+set slvt_flop_swap 0
 
 # routing
 set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
@@ -177,4 +179,5 @@ if {$grade eq "1250"} {
     set base_metal_revision 2
     set core_period 800
     set synth_period 800
+    set slvt_flop_swap 1
 }
