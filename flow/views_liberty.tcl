@@ -258,7 +258,7 @@ dict for {name pins} $port_nets {
 
 # clock and derates of the constraints
 # clk_core gets no driving cell, because write_timing_model would count its delay into every arc.
-set period 888
+set period [expr {[info exists core_period] ? $core_period : 888}]
 set late 1.05
 set early 0.95
 create_clock -name clk_core -period $period [get_ports clk_core]
@@ -356,7 +356,10 @@ puts [format "arrivals of %d outputs at %d clock slews in %.1f s" [dict size $ar
     [expr {([clock milliseconds] - $sweep_started) / 1000.0}]]
 
 # scan_en stays free, so that it and the scan inputs get arcs as well
-write_timing_model -library_name tonbridge_sbr -cell_name tonbridge_sbr $raw_liberty
+# A speed grade names its library apart, while the cell keeps the design's name, so that either
+# grade can stand in the same row.
+set library_name [expr {[info exists ::env(VIEWS_LIBRARY)] ? $::env(VIEWS_LIBRARY) : $design}]
+write_timing_model -library_name $library_name -cell_name $design $raw_liberty
 
 # reference register of the port budgets, as the constraints' helper picks it in sign-off's
 # one-corner session of mode func

@@ -1,3 +1,4 @@
+source flow/settings.tcl
 set source_sdc [lindex $argv 0]
 set handoff_sdc [lindex $argv 1]
 set reference_files [lrange $argv 2 end]
@@ -47,6 +48,15 @@ foreach {old new} $replacements {
         error "$source_sdc no longer holds the lines:\n$old"
     }
     set text [string map [list $old $new] $text]
+}
+
+# A speed grade's constraints give its own period in func, so that the chip needs no variable of
+# the flow to time it.
+if {[info exists core_period]} {
+    set pattern {\} elseif \{\[info exists ::core_period\]\} \{.*?\} else \{\n    set period 888\n\}}
+    if {![regsub $pattern $text "\} else \{\n    set period $core_period\n\}" text]} {
+        error "$source_sdc no longer takes the period of clk_core from core_period"
+    }
 }
 if {[regexp -line {^\s*source\s|at_mean_arrival|/opt/signoff} $text found]} {
     error "the hand-off constraints still hold '$found'"

@@ -84,7 +84,7 @@ if {[info exists ::env(ACCURACY_ROLE)]} {
     # boundary of the specification, with this point's driver and loads
     # Each point has a session of its own, because a load set after the first timing is timed
     # wrongly until the SPEF is read again.
-    create_clock -name clk_core -period 888 [get_ports clk_core]
+    create_clock -name clk_core -period $::env(ACCURACY_PERIOD) [get_ports clk_core]
     set_propagated_clock [get_clocks clk_core]
     set_clock_uncertainty -setup 27 [get_clocks clk_core]
     set_clock_uncertainty -hold 8 [get_clocks clk_core]
@@ -95,9 +95,10 @@ if {[info exists ::env(ACCURACY_ROLE)]} {
         set_timing_derate -early 0.90 -cell_delay $typical_only
         set_timing_derate -late 1.10 -cell_delay $typical_only
     } else {
-        # the model's arcs hold the block's own derates already
-        set_timing_derate -early 1.0 -cell_delay [get_lib_cells tonbridge_sbr/tonbridge_sbr]
-        set_timing_derate -late 1.0 -cell_delay [get_lib_cells tonbridge_sbr/tonbridge_sbr]
+        # the model's arcs hold the block's own derates already; a speed grade names its library
+        # apart
+        set_timing_derate -early 1.0 -cell_delay [get_lib_cells */tonbridge_sbr]
+        set_timing_derate -late 1.0 -cell_delay [get_lib_cells */tonbridge_sbr]
     }
     # the design gets the limits of the Liberty under test as well, so that both see the same edges
     if {$driver eq "max_transition"} {
@@ -149,6 +150,16 @@ if {[info exists ::env(ACCURACY_ROLE)]} {
     exit 0
 }
 
+# clk_core at the base part's period unless a speed grade gives its own
+set period 888
+if {[lindex $argv 0] eq "-period"} {
+    set period [lindex $argv 1]
+    set argv [lrange $argv 2 end]
+}
+if {![string is double -strict $period] || $period <= 0} {
+    puts "check_model_accuracy: FAIL (period '$period' is not a positive number of ps)"
+    exit 1
+}
 set work_dir [lindex $argv 0]
 set corner_views [lrange $argv 1 end]
 set netlist $::env(ACCURACY_NETLIST)
@@ -200,7 +211,7 @@ proc read_timing {file} {
 # STA sessions, a few at a time with one thread each; a crash, a time-out or a missing end line
 # is a failure
 proc run_sessions {jobs} {
-    global session_limit session_count netlist spef_pattern
+    global session_limit session_count netlist spef_pattern period
     set results {}
     set running {}
     set queue $jobs
@@ -211,7 +222,8 @@ proc run_sessions {jobs} {
             file delete $output
             set log [file rootname $output].log
             set environment [list ACCURACY_ROLE $role ACCURACY_CORNER $corner ACCURACY_POINT $point \
-                ACCURACY_OUT $output ACCURACY_NETLIST $netlist ACCURACY_SPEF $spef_pattern {*}$settings]
+                ACCURACY_OUT $output ACCURACY_NETLIST $netlist ACCURACY_SPEF $spef_pattern ACCURACY_PERIOD $period \
+                {*}$settings]
             set command [list env {*}[lmap {key value} $environment {format %s=%s $key $value}] \
                 timeout $session_limit sta -no_init -no_splash -threads 1 -exit scripts/check_model_accuracy.tcl]
             lappend running [list $job [open |[concat $command [list >$log 2>@1]] w] $log]

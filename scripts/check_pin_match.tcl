@@ -58,16 +58,20 @@ foreach bterm [$block getBTerms] {
     }
     dict set database_ports [$bterm getName] [list [$bterm getIoType] [$bterm getSigType] [lsort $shapes]]
 }
-set lef_ports {}
-foreach mterm [$master getMTerms] {
-    set shapes {}
-    foreach mpin [$mterm getMPins] {
-        foreach box [$mpin getGeometry] {
-            lappend shapes [shape $box]
+proc master_ports {master} {
+    set ports {}
+    foreach mterm [$master getMTerms] {
+        set shapes {}
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend shapes [shape $box]
+            }
         }
+        dict set ports [$mterm getName] [list [$mterm getIoType] [$mterm getSigType] [lsort $shapes]]
     }
-    dict set lef_ports [$mterm getName] [list [$mterm getIoType] [$mterm getSigType] [lsort $shapes]]
+    return $ports
 }
+set lef_ports [master_ports $master]
 
 # outline and ports of the LEF against the database
 if {[$master getWidth] != [$die dx] || [$master getHeight] != [$die dy]} {
@@ -140,5 +144,80 @@ dict for {name port} $lef_ports {
 if {$pairs == 0} {
     fail "pin match: the LEF has no west pin"
 }
+set summary "[dict size $lef_ports] LEF pins against [dict size $database_ports] ports, $pairs west and east pairs"
+if {![info exists ::env(PIN_REFERENCE_LEF)]} {
+    finish $summary
+}
 
-finish "[dict size $lef_ports] LEF pins against [dict size $database_ports] ports, $pairs west and east pairs"
+# Every pin of the LEF against the LEF of the part that it must be able to replace in a row: name,
+# direction, use, layer, offset and size. The reference is read from a copy under a name of its
+# own, because odb refuses a second library of the same name.
+set reference $::env(PIN_REFERENCE_LEF)
+if {![file isfile $reference]} {
+    fail "pin match: PIN_REFERENCE_LEF '$reference' is not a file"
+    finish $summary
+}
+set copy_channel [file tempfile reference_copy pin_reference.lef]
+set channel [open $reference]
+puts -nonewline $copy_channel [read $channel]
+close $channel
+close $copy_channel
+read_lef $reference_copy
+set reference_library [[ord::get_db] findLib [file rootname [file tail $reference_copy]]]
+file delete $reference_copy
+if {$reference_library eq "NULL"} {
+    fail "pin match: $reference was not read as a library"
+    finish $summary
+}
+set reference_master [$reference_library findMaster [$block getName]]
+if {$reference_master eq "NULL"} {
+    fail "pin match: the reference LEF has no macro [$block getName]"
+    finish $summary
+}
+if {[$master getWidth] != [$reference_master getWidth] || [$master getHeight] != [$reference_master getHeight]} {
+    fail "pin match: the LEF gives [um [$master getWidth]] x [um [$master getHeight]] um, the reference LEF\
+        [um [$reference_master getWidth]] x [um [$reference_master getHeight]] um"
+}
+set reference_ports [master_ports $reference_master]
+dict for {name port} $lef_ports {
+    if {![dict exists $reference_ports $name]} {
+        fail "pin match: $name of the LEF is not in the reference LEF"
+        continue
+    }
+    lassign $port direction use shapes
+    lassign [dict get $reference_ports $name] reference_direction reference_use reference_shapes
+    if {$direction ne $reference_direction || $use ne $reference_use} {
+        fail "pin match: $name is $direction $use in the LEF, $reference_direction $reference_use in the reference LEF"
+    }
+    if {$shapes eq $reference_shapes} {
+        continue
+    }
+    if {[llength $shapes] != [llength $reference_shapes] || [llength $shapes] > 3} {
+        fail "pin match: the [llength $shapes] shapes of $name in the LEF differ from the [llength $reference_shapes] in the reference LEF"
+        continue
+    }
+    foreach item $shapes reference_item $reference_shapes {
+        lassign $item layer x0 y0 x1 y1
+        lassign $reference_item reference_layer rx0 ry0 rx1 ry1
+        set differences {}
+        if {$layer ne $reference_layer} {
+            lappend differences "layer $layer against $reference_layer"
+        }
+        if {$x0 != $rx0 || $y0 != $ry0} {
+            lappend differences "offset ([um $x0] [um $y0]) against ([um $rx0] [um $ry0])"
+        }
+        if {$x1 - $x0 != $rx1 - $rx0 || $y1 - $y0 != $ry1 - $ry0} {
+            lappend differences "size [um [expr {$x1 - $x0}]] x [um [expr {$y1 - $y0}]] against\
+                [um [expr {$rx1 - $rx0}]] x [um [expr {$ry1 - $ry0}]]"
+        }
+        if {[llength $differences]} {
+            fail "pin match: $name differs from the reference LEF: [join $differences {, }]"
+        }
+    }
+}
+dict for {name port} $reference_ports {
+    if {![dict exists $lef_ports $name]} {
+        fail "pin match: $name of the reference LEF is missing from the LEF"
+    }
+}
+finish "$summary, [dict size $lef_ports] LEF pins against [dict size $reference_ports] of $reference"

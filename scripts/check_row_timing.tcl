@@ -1,5 +1,23 @@
-lassign $argv work_dir setup_view hold_view
+# clk_core at the base part's period, and no skew required beyond zero, unless a speed grade
+# gives its own
 set period 888.0
+set skew_required 0.0
+while {[string match -* [lindex $argv 0]]} {
+    set argv [lassign $argv option value]
+    switch -- $option {
+        -period {set period $value}
+        -skew {set skew_required $value}
+        default {
+            puts "usage: check_row_timing.tcl ?-period PS? ?-skew PS? WORK_DIR SETUP_VIEW HOLD_VIEW"
+            exit 2
+        }
+    }
+}
+if {![string is double -strict $period] || $period <= 0 || ![string is double -strict $skew_required] || $skew_required < 0} {
+    puts "check_row_timing: FAIL (period '$period' or skew '$skew_required' is not a number of ps)"
+    exit 1
+}
+lassign $argv work_dir setup_view hold_view
 set setup_uncertainty 27.0
 set hold_uncertainty 8.0
 set budget 310.0
@@ -35,10 +53,10 @@ proc view {text} {
 # one session: {direction {pin edge slack arrival}...}; a crash, an unmatched pin, a pin without
 # a check or a missing end line fails
 proc run_row {liberty check skew name} {
-    global work_dir session_limit
+    global work_dir session_limit period
     set output $work_dir/$name.tsv
     file delete $output
-    set command [list env ROW_LIBERTY=$liberty ROW_CHECK=$check ROW_SKEW=$skew ROW_OUT=$output \
+    set command [list env ROW_LIBERTY=$liberty ROW_CHECK=$check ROW_SKEW=$skew ROW_PERIOD=$period ROW_OUT=$output \
         timeout $session_limit sta -no_init -no_splash -exit scripts/row_timing.tcl]
     if {[catch {exec {*}$command > $work_dir/$name.log 2>@1} message]} {
         fail "row session $name failed ($message), see $work_dir/$name.log"
@@ -140,6 +158,17 @@ if {$later + $earlier >= 0} {
     puts [format "skew at which the row passes, B's clock against A's: %+.1f to %+.1f ps" [expr {-$earlier}] $later]
 } else {
     puts "no skew lets the row pass"
+}
+
+# the neighbour skew that a speed grade must tolerate each way
+if {$skew_required > 0} {
+    puts [format "skew required each way: %.1f ps" $skew_required]
+    foreach {amount bound word} [list $later $later_bound later $earlier $earlier_bound earlier] {
+        if {$amount < $skew_required} {
+            fail [format "skew window: with B's clock %s than A's the row tolerates %.1f ps, less than the %.1f ps required (bound by %s)" \
+                $word $amount $skew_required $bound]
+        }
+    }
 }
 
 # the timer must agree at both limits, and fail a picosecond beyond each

@@ -40,10 +40,16 @@ if {$view eq "liberty"} {
             fail "$liberty: $line"
         }
     }
-    set cell [get_lib_cells -quiet tonbridge_sbr/tonbridge_sbr]
+    # a speed grade names its library apart but keeps the cell name of the design
+    set library [expr {[info exists ::env(CHECK_LIBRARY)] ? $::env(CHECK_LIBRARY) : $design}]
+    set cell [get_lib_cells -quiet */$design]
     if {$cell eq ""} {
-        fail "$liberty holds no cell tonbridge_sbr/tonbridge_sbr"
+        fail "$liberty holds no cell $library/$design"
         finish $liberty
+    }
+    set found_library [[$cell liberty_library] name]
+    if {$found_library ne $library} {
+        fail "$liberty names its library $found_library, not $library"
     }
     set channel [open $::env(CHECK_LEF)]
     set lef_pins [lsort [regexp -all -inline -line {^  PIN \S+$} [read $channel]]]
@@ -154,7 +160,7 @@ if {$view eq "liberty"} {
     }
 
     set model_pins {}
-    foreach pin [get_lib_pins tonbridge_sbr/tonbridge_sbr/*] {
+    foreach pin [get_lib_pins $found_library/$design/*] {
         if {[$pin is_bus]} {
             continue
         }
@@ -246,7 +252,11 @@ if {!$failures} {
     if {[llength [all_clocks]] != 1} {
         fail "$::env(CHECK_FILE) at $mode $kit_corner defines [llength [all_clocks]] clocks"
     } else {
-        puts "$::env(CHECK_FILE) at $mode $kit_corner: clock period [get_property [lindex [all_clocks] 0] period] ps"
+        set period [get_property [lindex [all_clocks] 0] period]
+        puts "$::env(CHECK_FILE) at $mode $kit_corner: clock period $period ps"
+        if {$mode eq "func" && [info exists ::env(CHECK_PERIOD)] && abs($period - $::env(CHECK_PERIOD)) > 0.001} {
+            fail "$::env(CHECK_FILE) at $mode $kit_corner gives clk_core $period ps, not $::env(CHECK_PERIOD) ps"
+        }
     }
 }
 finish "$::env(CHECK_FILE) $mode $kit_corner"

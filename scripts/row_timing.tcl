@@ -87,14 +87,14 @@ link_design row
 # The clock is propagated, because with an ideal clock the timer takes the model's clock tree
 # arcs off both ends. The model's arcs hold the block's own derates, so the constraints' 5%
 # reaches only what lies between the instances.
-create_clock -name clk_core -period 888 [get_ports {clock_a clock_b}]
+create_clock -name clk_core -period $::env(ROW_PERIOD) [get_ports {clock_a clock_b}]
 set_propagated_clock [get_clocks clk_core]
 set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
-set_timing_derate -early 1.0 -cell_delay [get_lib_cells tonbridge_sbr/tonbridge_sbr]
-set_timing_derate -late 1.0 -cell_delay [get_lib_cells tonbridge_sbr/tonbridge_sbr]
+set_timing_derate -early 1.0 -cell_delay [get_lib_cells */tonbridge_sbr]
+set_timing_derate -late 1.0 -cell_delay [get_lib_cells */tonbridge_sbr]
 set_clock_latency -source $skew [get_ports clock_b]
 
 # 4 fF on every neighbour net

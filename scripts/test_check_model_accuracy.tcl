@@ -1,3 +1,9 @@
+# a speed grade's period goes to the check as -period
+set period_option {}
+if {[lindex $argv 0] eq "-period"} {
+    set period_option [lrange $argv 0 1]
+    set argv [lrange $argv 2 end]
+}
 lassign $argv good_liberty work_dir
 file mkdir $work_dir
 
@@ -50,7 +56,7 @@ foreach {name change expected} $cases {
         puts -nonewline $channel [string range $text 0 [expr {[string length $text] / 2}]]
         close $channel
     }
-    set status [catch {exec tclsh scripts/check_model_accuracy.tcl $work_dir/$name ss:$bad 2>@1} output]
+    set status [catch {exec tclsh scripts/check_model_accuracy.tcl {*}$period_option $work_dir/$name ss:$bad 2>@1} output]
     if {!$status} {
         puts "FAIL $name: the check passed"
         incr failures

@@ -68,26 +68,60 @@ odb::dbBox_create $bpin {*}$shape
 $bpin setPlacementStatus FIRM
 write_db $bad_dir/moved_pin.odb
 
-# each case must fail with the expected message
+# each case must fail with the expected messages
 set cases [list \
-    moved_lef_pin [list check $good_db $bad_dir/moved_pin.lef "west_ring_valid and east_ring_valid differ on the LEF"] \
-    missing_lef_pin [list check $good_db $bad_dir/missing_pin.lef "port $dropped is missing from the LEF"] \
-    extra_lef_pin [list check $good_db $bad_dir/extra_pin.lef "the LEF has a pin scan_spare that is no port"] \
-    missing_lef [list check $good_db $bad_dir/absent.lef "PIN_LEF '.*' is not a file"] \
-    moved_database_pin [list check $bad_dir/moved_pin.odb $good_lef "$moved is M. .* in the LEF, M. .* in the database"] \
-    moved_database_pin_order [list order $bad_dir/moved_pin.odb "" "$moved differs from west_ring_valid in along"]]
+    moved_lef_pin [list check $good_db $bad_dir/moved_pin.lef [list "west_ring_valid and east_ring_valid differ on the LEF"]] \
+    missing_lef_pin [list check $good_db $bad_dir/missing_pin.lef [list "port $dropped is missing from the LEF"]] \
+    extra_lef_pin [list check $good_db $bad_dir/extra_pin.lef [list "the LEF has a pin scan_spare that is no port"]] \
+    missing_lef [list check $good_db $bad_dir/absent.lef [list "PIN_LEF '.*' is not a file"]] \
+    moved_database_pin [list check $bad_dir/moved_pin.odb $good_lef [list "$moved is M. .* in the LEF, M. .* in the database"]] \
+    moved_database_pin_order [list order $bad_dir/moved_pin.odb "" [list "$moved differs from west_ring_valid in along"]]]
+
+# against a reference LEF: a copy of the LEF with one pin moved, one resized, one on another
+# layer and one missing
+if {[info exists ::env(PIN_REFERENCE_LEF)]} {
+    set resized west_ring_valid
+    set relayered {east_sign[0]}
+    set changed $lef
+    lassign [pin_block $changed $moved] before pin after
+    set changed "$before$shifted$after"
+    lassign [pin_block $changed $resized] before pin after
+    if {![regexp {(RECT\s+\S+ \S+ )(\S+)( \S+ ;)} $pin -> head x1 tail]} {
+        error "no RECT in PIN $resized"
+    }
+    set wider [regsub {RECT\s+\S+ \S+ \S+ \S+ ;} $pin [format "%s%.3f%s" $head [expr {$x1 + 0.1}] $tail]]
+    set changed "$before$wider$after"
+    lassign [pin_block $changed $relayered] before pin after
+    if {![regexp {LAYER (\S+) ;} $pin -> layer]} {
+        error "no layer in PIN $relayered"
+    }
+    set other_layer [expr {$layer eq "M5" ? "M3" : "M5"}]
+    set changed "$before[string map [list "LAYER $layer ;" "LAYER $other_layer ;"] $pin]$after"
+    lassign [pin_block $changed $dropped] before pin after
+    write_file $bad_dir/reference_mismatch.lef "$before[string trimleft $after \n]"
+    lappend cases reference_mismatch [list check $good_db $bad_dir/reference_mismatch.lef [list \
+        "$moved differs from the reference LEF: offset \\(\[0-9. \]+\\) against" \
+        "$resized differs from the reference LEF: size \[0-9.\]+ x \[0-9.\]+ against" \
+        "east_sign\\\[0\\\] differs from the reference LEF: layer $other_layer against $layer" \
+        "$dropped of the reference LEF is missing from the LEF"]]
+}
+
 set failures 0
 dict for {case entry} $cases {
-    lassign $entry kind database lef expected
+    lassign $entry kind database lef patterns
     set ::env(PIN_DB) $database
     set ::env(PIN_LEF) $lef
     set ::env(PIN_ORDER) $bad_dir/pin_order.rst
     set script [dict get {check scripts/check_pin_match.tcl order scripts/write_pin_order.tcl} $kind]
     set status [catch {exec openroad -no_init -threads 4 -exit $script 2>@1} output]
-    if {$status && [regexp $expected $output]} {
+    set missing [lmap expected $patterns {
+        if {[regexp $expected $output]} continue
+        set expected
+    }]
+    if {$status && ![llength $missing]} {
         puts "$case: fails as it must"
     } else {
-        puts "$case: did not fail with '$expected'"
+        puts "$case: did not fail with '[join $missing {', '}]'"
         puts $output
         incr failures
     }

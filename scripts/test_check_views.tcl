@@ -1,7 +1,23 @@
+# a speed grade's views: -name of its files, -library of its SS Liberty and -period of its func mode
 set views_dir [lindex $argv 0]
+set view_name tonbridge_sbr
+set library ""
+set period ""
+foreach {option value} [lrange $argv 1 end] {
+    switch -- $option {
+        -name {set view_name $value}
+        -library {set library $value}
+        -period {set period $value}
+        default {
+            puts "usage: test_check_views.tcl VIEWS_DIR ?-name NAME? ?-library LIBRARY? ?-period PS?"
+            exit 2
+        }
+    }
+}
 set work_dir $views_dir/views_bad
 file mkdir $work_dir
-set liberty $views_dir/tonbridge_sbr_ss.lib
+set liberty $views_dir/${view_name}_ss.lib
+set sdc_file $views_dir/$view_name.sdc
 
 # bad views: a Liberty cut short, a Liberty with a pin renamed, Liberty files with the slew limit of
 # an input or the load limit of an output left out, a Liberty whose checks on one input are single
@@ -47,16 +63,16 @@ set channel [open $work_dir/load_only.lib w]
 puts -nonewline $channel $cut
 close $channel
 
-set channel [open $views_dir/tonbridge_sbr.sdc]
+set channel [open $sdc_file]
 set sdc [read $channel]
 close $channel
-if {![regsub {(\n    SS \{[^\}]*)/CLK} $sdc {\1_missing/CLK} sdc]} {
-    puts "FAIL no SS reference register in $views_dir/tonbridge_sbr.sdc"
+if {![regsub {(\n    SS \{[^\}]*)/CLK} $sdc {\1_missing/CLK} missing]} {
+    puts "FAIL no SS reference register in $sdc_file"
     puts "test_check_views: FAIL"
     exit 1
 }
 set channel [open $work_dir/missing_register.sdc w]
-puts -nonewline $channel $sdc
+puts -nonewline $channel $missing
 close $channel
 
 set cases [list \
@@ -68,10 +84,41 @@ set cases [list \
     load_only [list CHECK_VIEW=liberty CHECK_FILE=$work_dir/load_only.lib] {FAIL output east_ring_valid late cell_rise is a table over total_output_net_capacitance,} \
     sourcing [list CHECK_VIEW=sdc CHECK_MODE=func CHECK_FILE=constraints/tonbridge_sbr.sdc] {FAIL .*the constraints source /opt/signoff/sdc.tcl} \
     missing_register [list CHECK_VIEW=sdc CHECK_MODE=func CHECK_FILE=$work_dir/missing_register.sdc] {FAIL .*_missing/CLK' not found}]
+
+# a grade's Liberty under the base part's library name, and its constraints at another period
+set expectations {}
+if {$library ne ""} {
+    if {![regsub {\nlibrary \([^)]*\)} $text "\nlibrary (tonbridge_sbr)" renamed_library]} {
+        puts "FAIL no library name in $liberty"
+        puts "test_check_views: FAIL"
+        exit 1
+    }
+    set channel [open $work_dir/base_library.lib w]
+    puts -nonewline $channel $renamed_library
+    close $channel
+    lappend cases base_library [list CHECK_VIEW=liberty CHECK_FILE=$work_dir/base_library.lib] \
+        "FAIL .* names its library tonbridge_sbr, not $library"
+    lappend expectations CHECK_LIBRARY=$library
+}
+if {$period ne ""} {
+    set other [expr {$period + 88}]
+    if {![regsub "\n    set period $period\n" $sdc "\n    set period $other\n" other_period]} {
+        puts "FAIL $sdc_file does not set the period to $period"
+        puts "test_check_views: FAIL"
+        exit 1
+    }
+    set channel [open $work_dir/other_period.sdc w]
+    puts -nonewline $channel $other_period
+    close $channel
+    lappend cases other_period [list CHECK_VIEW=sdc CHECK_MODE=func CHECK_FILE=$work_dir/other_period.sdc] \
+        "FAIL .* gives clk_core $other.* ps, not $period ps"
+    lappend expectations CHECK_PERIOD=$period
+}
+
 set failures 0
 foreach {name settings expected} $cases {
-    set command [list env CHECK_CORNER=ss CHECK_LEF=$views_dir/tonbridge_sbr.lef CHECK_NETLIST=$views_dir/tonbridge_sbr.v \
-        {*}$settings sta -no_init -no_splash -threads 4 -exit scripts/check_views.tcl]
+    set command [list env CHECK_CORNER=ss CHECK_LEF=$views_dir/$view_name.lef CHECK_NETLIST=$views_dir/$view_name.v \
+        {*}$expectations {*}$settings sta -no_init -no_splash -threads 4 -exit scripts/check_views.tcl]
     set status [catch {exec {*}$command 2>@1} output]
     if {!$status} {
         puts "FAIL $name: the check passed"
