@@ -152,17 +152,21 @@ $(GDS_STAMP): | $(FINAL_STAMP)
 grade: eco2-source
 	$(MAKE) GRADE=1250 gds
 
-# sign-off of both metal revisions, revision 1 from its own configuration and revision 2, whose
-# layout the hand-off views and the project's own checks come from; a failure of any part fails
-# the target, and every part runs
+# sign-off of both metal revisions of the 1.125 GHz part and of speed grade 1250: revision 1 from
+# its own configuration, revision 2, whose layout the part's hand-off views and own checks come
+# from, and the grade with its own views and checks; a failure of any part fails the target, and
+# every part runs
 OWN_CHECKS ?=
+GRADE_OWN_CHECKS ?=
 SIGNOFF_ARGS ?=
-signoff: eco eco2 eco2-source views
+signoff: eco eco2 eco2-source views grade grade-views build/grade_1250/design.json
 	status=0; \
 	signoff run signoff/tonbridge_sbr.toml --out build/signoff/tonbridge_sbr $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/tonbridge_sbr_revision_2.toml --out build/signoff/tonbridge_sbr_revision_2 \
 	    $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/tonbridge_sbr_1250.toml --out build/signoff/tonbridge_sbr_1250 $(SIGNOFF_ARGS) || status=1; \
 	if [ -n "$(strip $(OWN_CHECKS))" ]; then $(MAKE) -k $(OWN_CHECKS) || status=1; fi; \
+	if [ -n "$(strip $(GRADE_OWN_CHECKS))" ]; then $(MAKE) -k $(GRADE_OWN_CHECKS) || status=1; fi; \
 	exit $$status
 
 # checks on the placed design

@@ -180,4 +180,7 @@ if {$grade eq "1250"} {
     set core_period 800
     set synth_period 800
     set slvt_flop_swap 1
+    # a trial routed at 800 ps lost 10 ps of hold at FF on the memories' write data from global to
+    # detailed route, to 1.5 ps, so hold repair at global route aims higher
+    set groute_hold_margin 15
 }
