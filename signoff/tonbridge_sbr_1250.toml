@@ -33,4 +33,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped for SDFH and stitched into eight chains after placement"
 
-# hand-off views of the grade, committed under views/ and rebuilt in build/grade_1250/views
+# hand-off views of the grade, committed under views/ and rebuilt by make grade-views in build/grade_1250/views
+[[rebuilt]]
+committed = "views/tonbridge_sbr_1250.lef"
+built = "build/grade_1250/views/tonbridge_sbr_1250.lef"
+
+[[rebuilt]]
+committed = "views/tonbridge_sbr_1250_*.lib"
+built = "build/grade_1250/views/tonbridge_sbr_1250_*.lib"
