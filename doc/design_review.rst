@@ -364,3 +364,86 @@ case that calls for each.
        reads 2. The RTL change is a patch applied to a copy, so that the
        committed RTL still builds revision 1, where the bit reads 0.
      - ``saturation`` at metal revision 2, equivalence of revision 2
+
+Review of speed grade 1250
+--------------------------
+
+The plan of speed grade 1250 (Specification, section Speed grade 1250) was
+worked through in the same way, with the routed layout of release 1.2 timed
+at 800 ps and the flop and cell figures of the kit's Liberty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - Timed at 800 ps, the routed layout of release 1.2 fails 65 endpoints
+       at SS with a TNS of about -0.98 ns. The gradient add misses by about
+       53 ps, because its budget falls from about 405 to about 317 ps. About
+       54 product and partial-sum endpoints of the matrix FIR miss by up to
+       39 ps, because every stage loses 84 ps of logic and keeps about 534
+       to 558 ps.
+     - serious
+     - The grade has base layers of its own, synthesised for 800 ps and
+       closed by the flow's sizing, buffering and SLVT swap. SLVT scan flops
+       at both ends of every setup path under the repair margin give back 18
+       to 23 ps of logic per stage. The pipeline, the latency of 12 cycles
+       and the registered select of the gradient add stay.
+     - runs, "Speed grade 1250", First measurement, and sign-off ``slack``
+       of the grade (+10.4 ps at SS)
+   * - G2
+     - With every cell of the 56 multipliers and their sums in SLVT, 79% of
+       the cells are SLVT (41,796 of 53,115 in a synthesis with the
+       hierarchy kept), and the products alone make 56%, against the
+       specification's 35%.
+     - serious
+     - SLVT goes only to the cells of failing paths, by the repair's Vt
+       swap, and to the scan flops at their ends. The cap leaves room for
+       about 19,000 SLVT cells.
+     - own SLVT script on the grade (``grade-check-slvt``,
+       1.5%)
+   * - G3
+     - At 800 ps two abutted instances of release 1.2, on views of its
+       layout written at that period, tolerate neighbour skew from -15.8 to
+       +39.4 ps, the eastern clock against the western one. Eastbound setup
+       at SS keeps only 15.8 ps at equal arrival, so with the eastern clock
+       25 ps earlier it misses by 9.2 ps.
+     - serious
+     - The grade closes the gradient add, whose west pins carried the worst
+       eastbound neighbour path at 888 ps, within its own 310 ps budget,
+       and the row check of the grade fails below 25 ps of tolerated skew
+       either way.
+     - own row-timing script on the grade's views
+       (``grade-check-row-timing``, -81.4 to +65.2 ps)
+   * - G4
+     - At FF an SLVT ``SDFHx1`` gives QN 5 to 6 ps sooner than the LVT one
+       (27.4 to 31.5 against 32.6 to 37.5 ps at a 20 ps clock edge and 1.44
+       to 2.88 fF) and needs 1 to 3 ps more hold (6.8 to 6.9 against 4.1 to
+       5.6 ps at 20 to 40 ps of data slew). A short path between two swapped
+       flops loses 6 to 9 ps of hold slack, and SLVT cells on it shorten it
+       further, against the +11.1 ps that release 1.2 keeps at FF.
+     - serious
+     - Hold repair runs again after the flop swap in the clock tree and
+       global routing stages, so it sees every SLVT cell, with 15 ps of
+       margin in both. Routing took 10 ps of hold from the memories' write
+       data in the grade's first build, which set the margin at global
+       route. Sign-off times hold at SS, TT and FF as for the 1.125 GHz
+       part.
+     - sign-off ``slack`` of the grade (+5.7 ps
+       at FF)
+   * - G5
+     - At 1.25 GHz the dynamic power rises by 11%, and the specification's
+       SRAM figures rise to 1.12 and 2.0 mW. The workload then draws about
+       54.7 mW instead of 49.3 mW, over the 45 mW for which the grid was
+       sized, and the static drop rises from 1.31% to about 1.45%.
+     - minor
+     - None needed. The grid of the 1.125 GHz part keeps the drop within the
+       2% limit, and the grade keeps that grid, so its supply straps still
+       match at both side edges.
+     - sign-off ``power`` and ``ir`` of the grade
+       (1.39% at 54.9 mW)

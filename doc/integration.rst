@@ -11,7 +11,8 @@ defined in Interface.
 The figures in this chapter come from the build of release 1.1 (runs,
 "Release 1.1"), from the sign-off command and the project's own scripts on
 the routed database of metal revision 1, except where a passage names
-release 1.0.
+release 1.0. Section Speed grade 1250 gives the figures of that part's own
+build.
 
 Abutment
 --------
@@ -287,12 +288,12 @@ cross the whole die:
      - 4.00 / 6.64 from the west edge
 
 The chip's grid joins the M9 straps from above. The macro's own static drop
-at the workload's power is 1.32% of VDD from its supply pins (the
+at the workload's power is 1.31% of VDD from its supply pins (the
 specification's limit is 2% per rail), and the chip must budget the drop of
 its own grid on top of it.
 
 The power at the bench's sustained workload (4 samples per cycle) is
-49.0 mW at TT, of which 18.2 mW are the memories. The memories'
+49.3 mW at TT, of which 18.2 mW are the memories. The memories'
 figures are estimates, because the kit's views are typical only and carry
 no real layout:
 
@@ -668,3 +669,124 @@ beyond twice the specification's, power in the Liberty, antenna data in the
 LEF (the kit has no antenna rules), and tools other than OpenSTA and Yosys
 reading the early arcs or the limits. The memories have a typical Liberty
 view only, so every figure that involves them is an estimate.
+
+Speed grade 1250
+----------------
+
+Speed grade 1250 is a second part with the function of metal revision 2 at
+1.25 GHz (Specification, section Speed grade 1250). Its outline, pins, pin
+order and supply straps are those of release 1.2, so a row takes either part
+without any change to its floorplan or routing. ``make grade-check-pin-match``
+compares the direction, layer, offset and size of every pin of the grade
+with the LEF of release 1.2. Abutment, row configuration, latency, reset,
+scan and the port budgets are as in the sections above, with the same 310,
+490 and 445 ps in ``func`` and the same shift mode at 10 ns.
+
+Both parts read the same ``STATUS`` (metal revision 2, ``TAPS`` 7), because
+their function is the same. No register of the block tells the grade, so the
+chip must record it in its own identification, such as its part number or
+an identification record of the chip, and firmware that needs the grade
+reads it there.
+
+The grade has a clock tree of its own. The spine takes the insertion delay
+from the grade's Liberty views, which differ from those of the 1.125 GHz
+part. The test controller must space the clock edges around a change of
+``scan_en`` by at least 11 periods of 800 ps (8.8 ns), so a controller that
+keeps the 9.77 ns of the 1.125 GHz part serves both.
+
+Views of the grade
+~~~~~~~~~~~~~~~~~~
+
+``make grade-views`` builds the views from the grade's routed database into
+``build/grade_1250/views``, and ``make grade-update-views`` copies the LEF
+and the Liberty files to ``views/``. Each view has the contents given in
+section Hand-off views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - view
+     - file
+     - name inside
+   * - LEF
+     - ``views/tonbridge_sbr_1250.lef``
+     - macro ``tonbridge_sbr``
+   * - Liberty at SS, TT and FF
+     - ``views/tonbridge_sbr_1250_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - libraries ``tonbridge_sbr_1250_ss``, ``_tt`` and ``_ff``, cell
+       ``tonbridge_sbr``
+   * - GDS
+     - ``build/grade_1250/views/tonbridge_sbr_1250.gds``
+     - ``tonbridge_sbr``
+   * - gate netlist
+     - ``build/grade_1250/views/tonbridge_sbr_1250.v``
+     - module ``tonbridge_sbr``
+   * - SPEF
+     - ``build/grade_1250/views/tonbridge_sbr_1250_ss.spef`` and so on
+     - design ``tonbridge_sbr``
+   * - SDC
+     - ``build/grade_1250/views/tonbridge_sbr_1250.sdc``
+     - ``func`` at 800 ps and ``shift`` at 10 ns, in plain numbers
+
+Both parts carry the cell name ``tonbridge_sbr``, so a chip links the views
+of one part, and all of its rows are of that part. The grade's Liberty is
+held to the same 10 ps accuracy at the six points of section Model accuracy
+(``make grade-check-model-accuracy``). Every arc is within 0.4 ps but those
+of ``east_sign_valid[0]`` at half and twice the loads, which are up to 28.4
+ps off at SS. The path to that output passes through the port buffer of
+``north_valid``, so the load that the chip puts on ``north_valid`` changes
+its delay, which no Liberty arc can follow. At the specification's loads the
+arc is within 0.1 ps. A chip that loads ``north_valid`` with more than 10 fF
+must allow about 3 ps more clock-to-output on ``east_sign_valid[0]`` for each
+further femtofarad at SS. The item is open in ``signoff/pending``.
+
+Neighbour timing at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make grade-check-row-timing`` abuts two instances of the grade on their
+Liberty views at 800 ps, as in section Neighbour timing, and fails unless
+the row tolerates at least 25 ps of neighbour clock skew each way. The grade
+tolerates 65.2 ps with the eastern instance's clock later than the western
+one's, bound by eastbound hold at FF, and 81.4 ps with it earlier, bound by
+westbound hold at FF. The spine must deliver the clock to neighbours within
+these figures, less the chip's own uncertainty. Views of the layout of
+release 1.2 written at 800 ps tolerate only 15.8 ps with the eastern clock
+earlier, bound by eastbound setup at SS, because that layout misses the
+gradient add at 800 ps (Design review, section Review of speed grade 1250).
+
+Power of the grade
+~~~~~~~~~~~~~~~~~~
+
+The grade's power at the bench's sustained workload rises with the clock.
+Both columns come from sign-off on the workload at TT, and the memories'
+figures are estimates as in section Power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 1.125 GHz (release 1.2)
+     - speed grade 1250
+   * - total
+     - 49.3 mW
+     - 54.9 mW
+   * - memories, kit view and the specification's figures
+     - 18.2 mW
+     - 20.2 mW
+   * - leakage, memories included
+     - 0.58 mW
+     - 0.58 mW
+   * - leakage of the SLVT cells
+     - 0.013 mW (648 cells, 1.2%)
+     - 0.014 mW (794 cells, 1.5%)
+   * - static drop from the supply pins, VDD and VSS
+     - 1.31% and 1.24%
+     - 1.39% and 1.22%
+
+The macro's drop stays within the specification's 2% per rail, and the chip
+must budget the drop of its own grid on top of it, as for the 1.125 GHz
+part. An SLVT cell leaks about ten times as much as its LVT twin at TT. The
+SLVT leakage is the sum, over the SLVT cells, of the leakage that the power
+check reports for each instance.

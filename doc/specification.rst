@@ -162,9 +162,9 @@ Clocking
 --------
 
 There is one clock domain, ``clk_core``, with a period of 888 ps (1.125 GHz
-rounded down to the picosecond). Its pin is at the southwest corner, where
-the chip's clock spine runs, so the east-edge port registers are the farthest
-loads.
+rounded down to the picosecond), or 800 ps in speed grade 1250 (section
+Speed grade 1250). Its pin is at the southwest corner, where the chip's
+clock spine runs, so the east-edge port registers are the farthest loads.
 
 The tree begins with a placed trunk on M6 and M7, routed with a non-default
 rule, from the pin to the centre of the register area. A balanced tree below
@@ -665,3 +665,195 @@ The overlap and sign fields of instance ``k-3`` are read only at ``TAPS`` = 6
 and 7. At lower values their pins stay, so that every instance abuts the
 same neighbour, and they are listed to sign-off as unread inputs with that
 reason.
+
+Speed grade 1250
+----------------
+
+Speed grade 1250 is a second part with the function of metal revision 2,
+closed at 1.25 GHz (800 ps), which carries 80 GS/s per converter over the 64
+positions of a block. It is built as base layers of its own, synthesised
+from the RTL of metal revision 2 with ``METAL_REVISION`` 2. ``STATUS``
+therefore reads revision 2 and ``TAPS`` 7 as in the 1.125 GHz part, and the
+saturation flag ``STATUS[6]`` is part of the synthesised logic rather than
+made from spare cells. The pipeline and the latency of 12 cycles are
+unchanged. The outline (80.46 by 160.92 um), the four macros and their
+orientations, every pin with its offset, layer and size, the power grid,
+the 52 spare groups and the revision cells are those of the base layers of
+the 1.125 GHz part, so either part fills the same place in a row. Every
+spare of the grade is tied, and bit 1 of the revision field is joined to its
+tie-high cell in the base layers.
+
+``make grade`` builds the grade into ``build/grade_1250`` with ``GRADE=1250``,
+which selects the section ``grade`` of ``flow/settings.tcl``. The SDC takes
+the functional period from ``core_period``, and the grade is signed off with
+``signoff/tonbridge_sbr_1250.toml``.
+
+Clock and budgets
+~~~~~~~~~~~~~~~~~
+
+The port budgets stay the same in ps, because the delays outside the block
+do not shrink with its clock. Each budget therefore takes a larger share of
+the period, and the inside of every port path loses the whole 88 ps. The
+clock tree targets, the uncertainty and the derates are those of section
+Clocking and section Modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - item
+     - 1.125 GHz part
+     - speed grade 1250
+   * - ``clk_core`` period in ``func``
+     - 888 ps
+     - 800 ps
+   * - samples per converter
+     - 72 GS/s
+     - 80 GS/s
+   * - ``clk_core`` period in ``shift``
+     - 10 ns
+     - 10 ns
+   * - uncertainty
+     - 27 ps setup, 8 ps hold
+     - 27 ps setup, 8 ps hold
+   * - derate
+     - 5% on cells and nets, 10% on the macros
+     - 5% on cells and nets, 10% on the macros
+   * - west and east ports, in and out
+     - 310 ps (35%)
+     - 310 ps (39%)
+   * - other inputs
+     - 490 ps (55%)
+     - 490 ps (61%)
+   * - other outputs
+     - 445 ps (50%)
+     - 445 ps (56%)
+   * - port registers from the mean clock arrival, accepted by sign-off
+     - 44 ps
+     - 40 ps
+   * - spacing of the clock edges around a change of ``scan_en``
+     - 9.77 ns
+     - 8.8 ns
+   * - SRAM power added to the Liberty, ``fakeregfile_64x64`` and
+       ``fakeram7_256x32``
+     - 1.0 and 1.8 mW
+     - 1.12 and 2.0 mW
+
+Timing budget at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage budget is derived as in section Timing budget per stage. The flop
+figures come from the kit's SS Liberty. Clock to QN is the worse of rise and
+fall at a clock slew of 40 ps with 2.88 to 5.76 fF on QN, and setup is taken
+for data slews of 5 to 40 ps at a 5 ps clock edge, the largest in the table.
+These conditions give the figures of the 888 ps derivation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ps
+   * - period
+     - 800
+   * - setup uncertainty
+     - 27
+   * - skew between launch and capture
+     - up to 60
+   * - OCV on the clock paths
+     - about 20
+   * - left for the data path, ``800 - 27 - 60 - 20``
+     - 693
+   * - clock to QN of an LVT ``SDFHx1`` (77.5 to 94.3) with 5% derate, and
+       its setup (25.8 to 33.2)
+     - about 107 to 132
+   * - logic, ``(693 - 132) / 1.05`` to ``(693 - 107) / 1.05``
+     - about 534 to 558
+   * - clock to QN of an SLVT ``SDFHx1`` (62.1 to 76.1) with 5% derate, and
+       its setup (23.0 to 28.1)
+     - about 88 to 108
+   * - logic with SLVT flops at both ends, ``(693 - 108) / 1.05`` to
+       ``(693 - 88) / 1.05``
+     - about 557 to 576
+
+Every stage thus loses 84 ps of logic against 888 ps, and SLVT flops at both
+ends of a stage give 18 to 23 ps of it back. Timed at 800 ps, the routed
+layout of release 1.2 fails the gradient add by about 53 ps and about 54
+product and partial-sum endpoints of the matrix FIR by up to 39 ps (runs,
+"Speed grade 1250", First measurement).
+
+The gradient add has 800 - 310 - 27 = 463 ps of the period. The setup, the
+port's input buffer, a capture register up to 30 ps ahead of the mean
+arrival and the early derate of its clock path do not depend on the period
+and take the same 146 ps as at 888 ps, which leaves about 317 ps. The path
+of release 1.2 takes about 370 ps, so it must become about 14% faster. The
+registered select and the narrow addend stay as they are. SLVT shortens the
+cells of the path but not its wires. In the grade's own layout, placed and
+repaired for 800 ps, with SLVT scan flops at the capture end, the gradient
+add keeps +24.0 ps at SS (runs, "Speed grade 1250").
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Synthesis maps to LVT cells only, as for the 1.125 GHz part, and SLVT enters
+in two ways. The flow's timing repair sizes, buffers and swaps the cells of
+failing paths to their SLVT twins. Repair never picks a scan flop, since
+every scan flop is dont_use. After the setup and hold repair of the clock tree
+and global routing stages, ``flow/slvt_flops.tcl`` therefore replaces the
+launch and capture flops of every setup path still under the repair margin
+with the SLVT scan flop ``SDFHx1_ASAP7_75t_SL``, which has the footprint and
+pins of the LVT one. Setup and hold repair then run again. Spare flops lie
+on no timed path and stay LVT.
+
+At SS the SLVT twin of a common cell (``NAND2x1``, ``NOR2x1``, ``AOI21x1``,
+``OAI21x1``, ``XOR2x2``, ``MAJx2``, ``INVx1``) has 17.5 to 19.8% less delay
+on average over 20 to 80 ps of input slew and 1.44 to 11.52 fF of load, and
+the clock to QN of ``SDFHx1`` is 19 to 20% shorter. Wire delay does not
+change, so a path gains less than its cells.
+
+SLVT must stay within the specification's 35% of cells, about 19,000 cells
+in a layout of 54,000. The multipliers and their sums cannot all be SLVT,
+because they hold most of the cells. In a synthesis of the grade's RTL with
+its hierarchy kept (53,115 cells, against 49,859 flat), the 56 products take
+29,624 cells (56%), and the product registers, FIR sums and matrix sums of
+the matrix FIR 12,172 more, which makes 79%. SLVT is therefore given only to
+the cells of paths that fail. An SLVT cell leaks about ten times as much as
+its LVT twin at TT (4.27 against 0.43 nW for ``NAND2x1``), so even a layout
+at the cap would add only about 0.2 mW.
+
+Power at 1.25 GHz
+~~~~~~~~~~~~~~~~~
+
+The workload does the same work in every cycle at either clock, so its
+dynamic power rises with the frequency, by 888 / 800 = 1.11, and the leakage
+stays. The kit's SRAM Liberty gives 1.345 pJ per clock edge, about 3.4 mW
+per clock pin at 1.25 GHz, and the specification's SRAM figures are raised
+with the clock to 1.12 mW per register file and 2.0 mW per capture memory.
+Scaled in this way, the sign-off figures of release 1.2 give:
+
+.. list-table:: Power at the workload, TT
+   :header-rows: 1
+
+   * - part
+     - standard cells
+     - memories
+     - total
+     - static drop, VDD
+   * - 1.125 GHz, release 1.2 (sign-off)
+     - 31.1 mW
+     - 18.2 mW
+     - 49.3 mW
+     - 1.31%
+   * - speed grade 1250 (scaled)
+     - about 34.5 mW
+     - about 20.2 mW
+     - about 54.7 mW
+     - about 1.45%
+
+The scaled figures leave out the grade's additional repair cells and SLVT
+leakage. The grid is the one of section Power grid, sized for an estimate of
+45 mW. The drop rises roughly in proportion to the current and stays within
+the 2% limit. Sign-off of the grade (the ``power`` and ``ir`` checks of
+``signoff/tonbridge_sbr_1250.toml``) gives 54.9 mW on the workload, 20.2 mW
+of it in the memories, and a static drop of 1.39% on VDD. Like every figure
+that involves the memories, these are estimates.

@@ -139,3 +139,8 @@ grade-test-check-row-timing: $(GRADE_VIEWS_BASE)_ss.lib $(GRADE_VIEWS_BASE)_ff.l
 	mkdir -p $(GRADE_VIEWS)/logs
 	tclsh scripts/test_check_row_timing.tcl -name $(GRADE_VIEWS_NAME) -period $(GRADE_VIEWS_PERIOD) \
 	    -skew $(GRADE_ROW_SKEW) $(GRADE_VIEWS) $(GRADE_VIEWS)/row_bad 2>&1 | tee $(GRADE_VIEWS)/logs/test_check_row_timing.log
+
+# layout picture of the grade's routed DEF for the README
+.PHONY: grade-picture
+grade-picture:
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(GRADE_VIEWS_FLOW)/6_final.def doc/images/grade_1250_routed.png

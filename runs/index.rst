@@ -219,3 +219,33 @@ ideal.
      - 0
      - 53,828
      - 12,948
+   * - Speed grade 1250, first measurement: the routed layout of release 1.2 timed at 800 ps
+     - ``f6a2b23`` (constraints), layout of ``d6b3f4f``
+     - timing only, SS on the release's extraction
+     - -57.5
+     - -1,094.2
+     - +11.1 (release 1.2 at FF)
+     - not run
+     - not run
+     - 53,828
+     - 12,948
+   * - Speed grade 1250, first build: the flow at 800 ps with the RTL of metal revision 2
+     - ``f6a2b23``
+     - GDS, sign-off in a scratch copy: every check passes but ``record``
+     - +11.6
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 54,175
+     - 12,948
+   * - Speed grade 1250, second build: SLVT scan flops on paths under the margin, hold margin 15 ps at global route
+     - ``650a93e``
+     - GDS, views, sign-off: every check passes but ``record``; own scripts pass
+     - +10.4
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 54,228
+     - 12,948
