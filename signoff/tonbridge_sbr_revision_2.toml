@@ -42,9 +42,18 @@ reason = "scan flops are swapped for SDFH and stitched into eight chains after p
 committed = "views/tonbridge_sbr.lef"
 built = "build/views/tonbridge_sbr.lef"
 
+# one entry a corner, since a pattern would take in the views of speed grade 1250 as well
 [[rebuilt]]
-committed = "views/tonbridge_sbr_*.lib"
-built = "build/views/tonbridge_sbr_*.lib"
+committed = "views/tonbridge_sbr_ss.lib"
+built = "build/views/tonbridge_sbr_ss.lib"
+
+[[rebuilt]]
+committed = "views/tonbridge_sbr_tt.lib"
+built = "build/views/tonbridge_sbr_tt.lib"
+
+[[rebuilt]]
+committed = "views/tonbridge_sbr_ff.lib"
+built = "build/views/tonbridge_sbr_ff.lib"
 
 # a metal revision moves and resizes no cell, and routes again only the nets that its patch
 # touches (87, as the ECO stage lists them in build/eco2/reports/eco.txt); the revision cells count
