@@ -38,7 +38,7 @@ Ports
      - meaning
    * - ``clk_core``
      - in
-     - core clock, 1.125 GHz (888 ps); pin at the southwest corner
+     - core clock, 1.125 GHz (888 ps), or 1.25 GHz (800 ps) in speed grade 1250; pin at the southwest corner
    * - ``rst_core_n``
      - in
      - synchronous reset, active low

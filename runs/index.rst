@@ -249,3 +249,13 @@ ideal.
      - 0
      - 54,228
      - 12,948
+   * - Release 1.3, clean clone: the 1.125 GHz part (base layers, metal revisions 1 and 2) and speed grade 1250 side by side
+     - ``1a46dc9`` (flow and views), revision 2's configuration at ``c20bcaf``, sign-off at ``77ad954``
+     - GDS of every layout, views of both parts, SIGNOFF PASS for the three configurations, own scripts pass but the grade's model accuracy (open)
+     - +10.4 (grade), +35.0 (part)
+     - 0
+     - +5.7 (grade), +11.1 (part)
+     - 0
+     - 0
+     - 54,228 (grade), 53,828 (part)
+     - 12,948

@@ -1,101 +1,131 @@
 # tonbridge-sbr
 
 tonbridge-sbr is one slice of the subband recombiner of a coherent optical DSP,
-hardened as an ASAP7 macro for 1.125 GHz (888 ps). The chip abuts 32 instances
-per tributary, west to east, 128 in all. Each instance takes two samples per
-converter path every cycle, aligns the paths in two 64x64 register files,
-rebuilds the lower and upper subbands, equalises them with a 2x2 matrix of
-7-tap FIRs whose cross taps adapt by sign-sign LMS across the row, and gives
-four 10-bit full-band samples every cycle. A configuration ring writes and
-reads taps, skews and modes, and reads back two 256x32 capture memories.
+hardened as an ASAP7 macro. The chip abuts 32 instances per tributary, west
+to east, 128 in all. Each instance takes two samples per converter path every
+cycle, aligns the paths in two 64x64 register files, rebuilds the lower and
+upper subbands, equalises them with a 2x2 matrix of 7-tap FIRs whose cross
+taps adapt by sign-sign LMS across the row, and gives four 10-bit full-band
+samples every cycle. A configuration ring writes and reads taps, skews and
+modes, and reads back two 256x32 capture memories. There are two parts with
+the same function, outline and pins: the 1.125 GHz part (888 ps, 72 GS/s
+converters) and speed grade 1250 (800 ps, 80 GS/s converters).
 
-<img src="doc/images/routed.png" alt="routed layout" width="200">
+<img src="doc/images/grade_1250_routed.png" alt="routed layout of speed grade 1250" width="200">
+<img src="doc/images/routed.png" alt="routed layout of release 1.2" width="200">
 
-Routed layout (80.46 x 160.92 um) of release 1.2: pin bands outside the edges
-in the colour of their interface, registers in the same colours (FIR
-registers olive), macros dark grey with their pin edge in yellow, the clock
-trunk and first branches from the south-west pin in red, the 52 spare groups
-framed in lime and the eight metal revision cells in magenta. Made by
-`make picture-routed` from the DEF of metal revision 2.
+Routed layouts (80.46 x 160.92 um) of speed grade 1250 (left, `make
+grade-picture`) and of release 1.2, metal revision 2 (right, `make
+picture-routed`): pin bands outside the edges in the colour of their
+interface, registers in the same colours (FIR registers olive), macros dark
+grey with their pin edge in yellow, the clock trunk and first branches from
+the south-west pin in red, the 52 spare groups framed in lime and the eight
+metal revision cells in magenta.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit `d6b3f4f`: metal revision 2, made from the
-routed layout of metal revision 1 (release 1.1) by metal alone. It adds the
-sticky saturation flag `STATUS[6]` for the calibration firmware (Interface,
-section Registers), built from 37 spare cells, and sets the revision field
-to 2. Only the 87 nets that the patch touches were routed again, on M2 to
-M5; every other wire, and M6 to M9 with the vias V5 to V8 over the whole
-block, is exactly as in revision 1, as sign-off's frozen table judged it.
-`make signoff SIGNOFF_ARGS=--record` on a clean clone of `817b0a2`
-rebuilt the base layers, revision 1 and revision 2 (about 106 minutes on 8
-threads) and gave SIGNOFF PASS for both configurations, with revision 2's
-frozen table judged against revision 1, and every own script and negative
-test passed on revision 2. The recorded figures were committed in `d6b3f4f`,
-which changes no file that a flow stage reads, and `signoff run
-signoff/tonbridge_sbr_revision_2.toml --release` on the same build gave
-SIGNOFF PASS (31 passed, record 16 of 16). No item is open: `signoff/pending` is empty.
-The record is in runs, "Release 1.2", and the making of the revision in
-runs, "Metal revision 2". Release 1.1 (`97e60a6`) stays buildable and is
-still judged by `signoff/tonbridge_sbr.toml` from the same checkout.
+Release 1.3 is commit `77ad954`. It adds speed grade 1250: the function of
+metal revision 2 closed at 1.25 GHz as base layers of its own, in the outline
+and with the macros, spare groups and every pin of release 1.2, so that either
+part can stand in a row. `make grade` builds it with `GRADE=1250`, a section of
+its own in `flow/settings.tcl` and its own folder `build/grade_1250`, and
+`signoff/tonbridge_sbr_1250.toml` signs it off against the grade's limits
+(`signoff/tonbridge_sbr_1250.limits.toml`: 800 ps, the port budgets unchanged
+in ps, the SRAM power scaled with the clock). Releases 1.1 and 1.2 are built
+and judged from the same checkout, and their DEFs rebuild identical.
 
-The hand-off views are those of revision 2, checked by
-`signoff/tonbridge_sbr_revision_2.toml`. Their setup and hold checks are now
-tables over the data and clock transitions, and their clock-to-output arcs
-tables over the clock transition and the load, so that the model follows
-the driver and clock edge of the chip. That closes release 1.1's one open
-item, the `scan_en` arc 12.8 ps off with a strong driver.
+The routed layout of release 1.2 timed at 800 ps failed 73 endpoints at SS
+(-57.5 ps, TNS -1,094 ps), in the gradient add, the matrix FIR's product and
+partial-sum registers and one clock gate enable. Re-placed and repaired at
+800 ps, the grade closes every class with the flow's sizing and Vt swaps and
+an own step that gives the scan flops of the paths under the repair margin
+the SLVT scan flop, at a share of 1.5% SLVT. No RTL change and no change of
+floorplan, macro or pin was needed. The record is in runs, "Speed grade
+1250", and runs, "Release 1.3".
 
-| target | limit | release 1.2 (`d6b3f4f`) | release 1.1 (`97e60a6`) | source | state |
+`make -j2 signoff SIGNOFF_ARGS=--record` on a clean clone of `1a46dc9`
+rebuilt the 1.125 GHz part (base layers, metal revisions 1 and 2) and the
+grade side by side in 114 minutes on 8 threads a session, with the views of
+both parts. The DEFs of the base layers and of both metal revisions are
+identical to release 1.2's. It gave SIGNOFF PASS for `signoff/tonbridge_sbr.toml`
+(revision 1, 29 passed) and `signoff/tonbridge_sbr_1250.toml` (the grade, 29
+passed). Revision 2's configuration failed `rebuilt` in that run, because its
+pattern `views/tonbridge_sbr_*.lib` also took in the grade's views. It now
+names its three files (`c20bcaf`, no stage input changed), and the same build
+gave SIGNOFF PASS (30 passed). Every own script and negative test passed on
+revision 2 and on the grade, except the grade's model accuracy, which misses
+on one output (below). The recorded figures were committed in `77ad954`, and
+`signoff run signoff/tonbridge_sbr_1250.toml --release` on the same build
+gave SIGNOFF PASS (30 passed, record 16 of 16).
+
+Speed grade 1250 is signed off by the `signoff` command, and one own check
+is open: the grade's Liberty is up to 28.4 ps off on `east_sign_valid[0]`
+when every load is halved or doubled, because that output's path runs through
+the port buffer of `north_valid`, so the two ports share a driver that no
+Liberty arc can model. At the specification's loads the arc is within 0.1
+ps. The item stands in `signoff/pending`, and the integration notes give the
+chip's allowance.
+
+| target | limit | speed grade 1250, release 1.3 | 1.125 GHz part, release 1.2 (`d6b3f4f`) | source | state |
 |---|---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 at 888 ps (func), 10 ns (shift) | +35.0 ps (func), +4,063 ps (shift) | +35.0 ps, +4,063 ps | signoff slack | closed |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +11.1 ps (FF) | +11.1 ps | signoff slack | closed |
-| scan_en in the shift mode | as an input at 55% | +4,063 ps setup (SS) and +11.1 ps hold (FF) over every endpoint of the shift mode; the tree of 1.1 with one pin added on one leaf, its own path report not rerun | +4,059 ps setup (SS), +65.1 ps hold (FF) over the enable's 3,096 endpoints | signoff slack (shift); own path report in 1.1 | closed |
-| clock insertion at SS | <= 350 ps | 221.2 ps with the macro pins, 190.1 ps mean over the flops | 220.9 ps with the macro pins, 189.7 ps mean over the flops | own clock script, signoff clocks | closed |
-| clock skew | <= 80 ps | 37.3 ps over the flops, 44.5 ps with the macro pins (SS) | 37.3 ps over the flops, 44.5 ps with the macro pins (SS) | own clock script | closed |
-| port registers from the mean arrival | within 30 ps at SS and FF | 9.7 ps (SS), 11.7 ps (FF) | 9.7 ps (SS), 11.8 ps (FF) | own clock script | closed |
-| clock pin slew at TT | <= 60 ps | 28.7 ps | 28.7 ps | signoff clocks | closed |
-| port budgets (south 490, north 445, west and east 310 ps) | as the limits | in the SDC | in the SDC | signoff sdc | closed |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 at 800 ps for the grade, 888 ps for the part (func), 10 ns (shift) | +10.4 ps (func), +4,052 ps (shift) | +35.0 ps, +4,063 ps | signoff slack | closed |
+| setup at 800 ps, before and after | | release 1.2 layout at 800 ps: -57.5 ps, TNS -1,094.2 ps, 73 endpoints; grade: TNS 0 | not timed at 800 ps beyond this | own path report (`scripts/report_grade_paths.tcl`), signoff slack | closed |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +5.7 ps (FF) | +11.1 ps | signoff slack | closed |
+| clock insertion at SS | <= 350 ps | 230.0 ps with the macro pins, 192.2 ps mean over the flops | 221.2 ps, 190.1 ps | own clock script | closed |
+| clock skew | <= 80 ps | 27.1 ps over the flops, 34.9 ps with the macro pins (SS) | 37.3 ps, 44.5 ps | own clock script | closed |
+| port registers from the mean arrival | within 30 ps at SS and FF | 10.0 ps (SS), 7.8 ps (FF) | 9.7 ps, 11.7 ps | own clock script | closed |
+| clock pin slew at TT | <= 60 ps | 26.9 ps | 28.7 ps | signoff clocks | closed |
+| port budgets (south 490, north 445, west and east 310 ps) | as the limits, the same ps for both parts | in the SDC | in the SDC | signoff sdc | closed |
 | outline | height twice the width, at most 12,948 um2 | 80.46 x 160.92 um, 12,947.6 um2 | the same | signoff goals | closed |
-| placed cells | about 48,000 | 53,828 (49,855 synthesised) | 53,828 (49,645) | signoff placement | closed |
-| utilisation | 54% at the floorplan | 59.1% routed | 59.1% | signoff placement | closed |
-| spare cells | about 1 to 2% of the placed cells, every register within about 15 um of a group | 832 (1.55%) in 52 groups, farthest register 13.39 um; 37 used by revision 2, 795 left | 832, none used | own spares script | closed |
+| pins | every pin of the grade as in release 1.2's LEF | 453 of 453 equal in name, direction, layer, offset and size | the reference | own pin-match script | closed |
+| placed cells | about 48,000 | 54,228 (49,855 synthesised) | 53,828 (49,855) | signoff placement | closed |
+| utilisation | 54% at the floorplan | 59.4% routed | 59.1% | own SLVT script | closed |
+| spare cells | about 1 to 2% of the placed cells, every register within about 15 um of a group | 832 (1.53%) in 52 groups, none used, farthest register 13.72 um | 832 (1.55%), 37 used by revision 2 | own spares script | closed |
 | macro area | >= 1,170 um2 | 1,170.4 um2 | the same | signoff goals | closed |
-| SLVT share | <= 35% of cells | 1.2% | 1.2% | own SLVT script | closed |
+| SLVT share | <= 35% of cells | 1.5% (794 cells: 223 clock buffers, 372 port buffers, 5 scan flops, 194 logic) | 1.2% | own SLVT script | closed |
 | signal layers | M1 to M7, M8 and M9 for the grid | no signal above M7 | the same | signoff routing | closed |
-| static IR drop, each rail | <= 2% | 1.31% at 49.3 mW | 1.31% at 49.3 mW | signoff ir | closed |
+| power at the workload, TT | none set | 54.9 mW at 1.25 GHz (20.2 mW memories, 0.58 mW leakage, 0.014 mW of it SLVT) | 49.3 mW at 1.125 GHz | signoff power | recorded |
+| static IR drop, each rail | <= 2% | 1.39% VDD, 1.22% VSS at 54.9 mW | 1.31% at 49.3 mW | signoff ir | closed |
 | DRC, LVS, routing | no marker | 0 router violations, DRC and LVS pass | the same | signoff | closed |
-| metal-only revision | base layers, pins, pin order, outline and clock tree unchanged | 0 moved, 0 resized, 1 added and 2 removed (revision cells whose outputs joined or left a net); 87 nets rerouted, the patch's own | 0 added, 1 removed, 1,071 nets rerouted | signoff frozen, goals | closed |
-| held masks of revision 2 | M6 to M9 and V5 to V8 as in revision 1 | unchanged (frozen layers) | every mask changed | signoff frozen | closed |
-| ECO stage run time | none set | 359 s on 8 threads (408 s in the trial) | 1,555 s | ECO report | recorded |
-| pin match, west against east | same offset and layer | database and LEF pass | the same | own floorplan and pin-match scripts | closed |
-| Liberty at SS, TT, FF | each port arc within 10 ps | every arc within 1.29 ps at 6 points (the five of 1.1 and every input at its max_transition) | 2 arcs over at 5 points (`scan_en`, 12.8 ps) | own model-accuracy script | closed |
-| scan | eight chains, every flop | 8 chains of 386 or 387, the flag's register on one, every bit shifted without error; 51 spare flops off the chains, tied | 8 chains of 386 or 387, 52 spare flops off the chains | own scan script | closed |
-| no unknown control output after reset | Icarus, four-state | pass | pass | own reset script | closed |
+| pin match, west against east | same offset and layer | database and LEF pass | the same | own pin-match script | closed |
+| Liberty at SS, TT, FF | each port arc within 10 ps | every arc within 0.4 ps at 6 points but 16 arcs of `east_sign_valid[0]` at half and twice the loads (worst +28.4 ps, SS) | every arc within 1.29 ps | own model-accuracy script | open (grade) |
+| neighbour clock skew of two abutted instances | at least 25 ps each way for the grade | -81.4 to +65.2 ps (eastern clock against the western) | -94.3 to +72.4 ps at 888 ps | own row-timing script | closed |
+| scan | eight chains, every flop | 8 chains of 386 or 387, every bit shifted, `scan_en` edges 10 ns apart against 8.8 ns | 8 chains of 386 or 387 | own scan script | closed |
+| no unknown control output after reset | Icarus, four-state | pass on the patched RTL | pass | own reset script | closed |
 | throughput | 4 samples per cycle | 4 | 4 | bench `workload` | closed |
-| latency at minimum skew | <= 15 cycles, equal in every instance | 12 in every instance | 12 | bench, row test | closed |
-| bit exact against the model | every output | 11 bench runs on RTL and both netlists (revision 2), 6 row cases | 10 runs, 6 row cases | signoff bench and gatesim, row test | closed |
-| coverage, mutants, equivalence | as signoff's bars | pass (against the patched RTL) | pass | signoff | closed |
-
-Two abutted instances, timed on their Liberty views, meet every neighbour
-path and tolerate 72.4 ps of neighbour clock skew with the eastern clock
-later and 94.3 ps with it earlier (own row-timing script; 69.6 and 92.1 ps
-in release 1.1).
+| latency at minimum skew | <= 15 cycles, equal in every instance | 12 | 12 | bench, row test | closed |
+| bit exact against the model | every output | 11 bench runs on RTL and both netlists at 0.8 ns | 11 runs at 0.888 ns | signoff bench and gatesim | closed |
+| coverage, mutants, equivalence | as signoff's bars | pass | pass | signoff | closed |
 
 The figures that involve the macros rest on their typical-only Liberty with a
 10% derate, and the power and drop add the specification's SRAM figures to
 the Liberty's, so they are estimates. The design is one flat hardened level,
 so there is no flat timing across a hierarchy.
 
+## Release 1.2
+
+Release 1.2 (`d6b3f4f`) is metal revision 2 of the 1.125 GHz part, made from
+the routed layout of metal revision 1 (release 1.1, `97e60a6`) by metal alone.
+It adds the sticky saturation flag `STATUS[6]` (Interface, section Registers),
+built from 37 spare cells, and sets the revision field to 2. Only the 87 nets
+that the patch touches were routed again, on M2 to M5, and M6 to M9 with the
+vias V5 to V8 are exactly as in revision 1, as sign-off's frozen table judged
+it. The record is in runs, "Release 1.2", and runs, "Metal revision 2".
+
 ## Hand-off
 
 `make views` writes the GDS, an abstract LEF, Liberty at SS, TT and FF, the
 routed netlist, SPEF for each corner and a stand-alone SDC for `func` and
 `shift` to `build/views`. The LEF and the Liberty files are committed under
-`views/`, and sign-off checks that they equal the rebuilt ones. The pin order
-is in `doc/pin_order.rst` (`make pin-order`), and the integration notes in
+`views/`, and sign-off checks that they equal the rebuilt ones. `make grade-views` writes the same views of speed grade 1250 to
+`build/grade_1250/views` under names of their own (`tonbridge_sbr_1250.lef`,
+`tonbridge_sbr_1250_ss.lib` and so on, libraries `tonbridge_sbr_1250_<corner>`),
+with the cell name `tonbridge_sbr`, and its LEF and Liberty files are committed
+under `views/` as well. The pin order, the same for both parts, is in
+`doc/pin_order.rst` (`make pin-order`), and the integration notes in
 `doc/integration.rst` give the pitch, the clock, the neighbour timing, the
-supply straps, reset, scan, power and the SRAM power figures.
+supply straps, reset, scan, power and the SRAM power figures, with a section
+on the grade.
 
 ## Build and test
 
@@ -107,8 +137,11 @@ patched copy of `make eco2-source`), runs the row test of four instances,
 runs the flow through placement with the constraint and floorplan checks and
 their negative tests, runs the four-state reset simulation and the scan shift
 simulation on the placed netlist with their negative tests, and runs `signoff
-run --early` on the placed database. On a clean clone of `cb7f879` it passed 9 of 9
-in 1,024 s.
+run --early` on the placed database. For speed grade 1250 it runs lock,
+design and bench of its own configuration (its bench runs at 0.8 ns), the
+grade's flow through placement and `signoff run --early` on that database.
+On a clean clone of `1a46dc9` it passed 12 of 12 in 2,715 s, while the
+release build ran beside it at a higher priority.
 
 | target | does |
 |---|---|
@@ -119,14 +152,18 @@ in 1,024 s.
 | `make eco2-source` | the RTL and bench of metal revision 2 (`eco/revision_2_*.patch` on a copy) and its design description, in `build/eco2` |
 | `make eco2` | metal revision 2: `eco/revision_2.tcl` on the routed revision 1, only the touched nets routed again, its GDS in `build/eco2`, and the patched RTL synthesised for equivalence |
 | `make views` | the hand-off views of revision 2 in `build/views`; `make update-views` copies the LEF and Liberty to `views/` |
-| `make signoff` | everything from a clean checkout to both metal revisions and the views, then `signoff run` on `signoff/tonbridge_sbr.toml` (revision 1) and `signoff/tonbridge_sbr_revision_2.toml` (revision 2) and the own checks on revision 2 (`SIGNOFF_ARGS=--record` records the figures) |
-| `make own-checks` | the own scripts with their negative tests |
+| `make grade` | speed grade 1250 from synthesis to GDS in `build/grade_1250` (`make GRADE=1250 STAGE` runs one stage); `make grade-place` stops after placement |
+| `make grade-views` | the grade's hand-off views in `build/grade_1250/views`; `make grade-update-views` copies its LEF and Liberty to `views/` |
+| `make signoff` | everything from a clean checkout to both metal revisions, the grade and the views of both parts, then `signoff run` on `signoff/tonbridge_sbr.toml` (revision 1), `signoff/tonbridge_sbr_revision_2.toml` (revision 2) and `signoff/tonbridge_sbr_1250.toml` (the grade), and the own checks on revision 2 and on the grade (`SIGNOFF_ARGS=--record` records the figures) |
+| `make own-checks`, `make grade-own-checks` | the own scripts with their negative tests, on revision 2 and on the grade |
 | `make pin-order` | the pin table |
-| `make picture-routed`, `make picture-nets` | the layout picture above, and the picture of revision 2's new wires in the run record |
+| `make picture-routed`, `make grade-picture`, `make picture-nets` | the layout pictures above, and the picture of revision 2's new wires in the run record |
 | `tests/row/run.sh` | the row test (`ROW_REVISION=2` for revision 2) |
 | `python3 model/gen_cases.py` | the bench cases, for the RTL's `TAPS` (`--revision 2` for revision 2) |
 
-A whole `make signoff` takes about 106 minutes on 8 threads, 23 of them in the ECO stage of revision 1 and 6 in that of revision 2.
+A whole `make -j2 signoff` takes about 114 minutes on 8 threads a session, with
+the 1.125 GHz part and the grade built side by side, 25 minutes of it in the
+ECO stage of revision 1.
 
 Tools: the machine's `signoff` command, which is the project's sign-off (only
 SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD and OpenSTA,
@@ -185,4 +222,31 @@ records are in `runs/`.
 - `check_spares` and `check_scan` must be told which spares a metal revision
   uses; they read the list that the ECO stage writes. Their mix and keep-out
   sizes are written in both the placement script and the check, which fails
-  if they drift apart.
+  if they drift apart.- Speed grade 1250 keeps less margin than the 1.125 GHz part: +10.4 ps of
+  setup at SS and +5.7 ps of hold at FF, against +35.0 and +11.1 ps. The
+  limiting paths are the capture read-back into `east_ring_data` and the
+  matrix FIR's product registers, and hold is limited by the memories' write
+  data.
+- The grade's SLVT flop step runs before the last incremental route of the
+  global route stage. The repairs there reach their 10 ps margin, the
+  incremental routes of the repaired nets then take about 12 ps back, and
+  the step finds no path under the margin, so it swapped flops only after
+  the clock tree (five).
+- The grade's section of `flow/settings.tcl` counts in the hash of every
+  stage of the grade, so a change of any grade setting rebuilds the grade
+  from synthesis.
+- Both parts carry the cell name `tonbridge_sbr`, so a chip links the views
+  of one part only; no check covers a row that mixes the two parts.
+- The share of the multipliers in the cells quoted in the specification's
+  section on the grade (56%, and 79% with the FIR sums) comes from a scratch
+  synthesis with the hierarchy kept, which make does not run.
+- The first measurement of the grade timed the release 1.2 layout on
+  global-route parasitics in a scratch session without the routing stage's
+  trunk guides; its placement and global-route offsets are indicative.
+- The grade's Liberty misses the 10 ps model accuracy on one output,
+  `east_sign_valid[0]`, at half and twice the loads (up to 28.4 ps at SS;
+  open in `signoff/pending`). The clock tree stage's port buffer of
+  `north_valid` was inserted on the whole net and also feeds the path to
+  `east_sign_valid[0]`, so the two ports share a driver. Giving each port
+  buffer its pin alone would mend it, but changes the grade's layout, and it
+  was not tried in this release.
