@@ -140,8 +140,8 @@ simulation on the placed netlist with their negative tests, and runs `signoff
 run --early` on the placed database. For speed grade 1250 it runs lock,
 design and bench of its own configuration (its bench runs at 0.8 ns), the
 grade's flow through placement and `signoff run --early` on that database.
-On a clean clone of `1a46dc9` it passed 12 of 12 in 2,715 s, while the
-release build ran beside it at a higher priority.
+On a clean clone of `698dc69` it passed 12 of 12 in 1,252 s, of which the
+grade's steps take about 7 minutes.
 
 | target | does |
 |---|---|
