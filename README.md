@@ -141,7 +141,7 @@ run --early` on the placed database. For speed grade 1250 it runs lock,
 design and bench of its own configuration (its bench runs at 0.8 ns), the
 grade's flow through placement and `signoff run --early` on that database.
 On a clean clone of `698dc69` it passed 12 of 12 in 1,252 s, of which the
-grade's steps take about 7 minutes.
+grade's three steps took 387 s (its flow through placement 328 s).
 
 | target | does |
 |---|---|
