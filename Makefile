@@ -6,15 +6,25 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 # speed grade: empty for the base part; GRADE=1250 builds the 1.25 GHz grade from the RTL of
 # metal revision 2, which make eco2-source patches into a copy, in a build folder of its own
+# OUTLINE=compact builds the compact part, the same function in a smaller outline, in its own folder
 export GRADE ?=
-ifeq ($(GRADE),)
+export OUTLINE ?=
+ifneq ($(GRADE),)
+ifneq ($(OUTLINE),)
+$(error GRADE and OUTLINE name separate parts)
+endif
+PART_DIR := build/grade_$(GRADE)
+else ifneq ($(OUTLINE),)
+PART_DIR := build/$(OUTLINE)
+endif
+ifeq ($(PART_DIR),)
 export RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FLOW := build/flow
 SYNTH_DIR := build/synth
 else
 export RTL_FILES := $(sort $(wildcard build/eco2/source/rtl/*.sv))
-FLOW := build/grade_$(GRADE)/flow
-SYNTH_DIR := build/grade_$(GRADE)/synth
+FLOW := $(PART_DIR)/flow
+SYNTH_DIR := $(PART_DIR)/synth
 endif
 
 LOGS := $(FLOW)/logs
@@ -27,11 +37,12 @@ YOSYS := yosys
 # A stage is redone when the content of its inputs changes, never their dates: each stamp
 # is named after a hash of the stage's scripts, its part of flow/settings.tcl and the hash of
 # the stage before it.
-# A speed grade's own section of the settings counts in each of its stages.
-STAGE_HEADINGS := synthesis|floorplan|power grid|scan|placement|clock tree|routing|final|eco|grade
+# A speed grade's or an outline's own section of the settings counts in each of its stages.
+STAGE_HEADINGS := synthesis|floorplan|power grid|scan|placement|clock tree|routing|final|eco|grade|outline
 stage_hash = $(shell { echo '$(2)'; echo $(1); \
-    awk -v part='$(3)' -v grade='$(GRADE)' '/^\# ($(STAGE_HEADINGS))$$/ { section = substr($$0, 3) } \
-        section == "" || section == part || (grade != "" && section == "grade")' flow/settings.tcl; \
+    awk -v part='$(3)' -v grade='$(GRADE)' -v outline='$(OUTLINE)' '/^\# ($(STAGE_HEADINGS))$$/ { section = substr($$0, 3) } \
+        section == "" || section == part || (grade != "" && section == "grade") \
+        || (outline != "" && section == "outline")' flow/settings.tcl; \
     cat $(1); } | sha256sum | cut -c1-16)
 
 SYNTH_HASH := $(call stage_hash,$(RTL_FILES) flow/synth.tcl,,synthesis)
@@ -152,21 +163,32 @@ $(GDS_STAMP): | $(FINAL_STAMP)
 grade: eco2-source
 	$(MAKE) GRADE=1250 gds
 
-# sign-off of both metal revisions of the 1.125 GHz part and of speed grade 1250: revision 1 from
-# its own configuration, revision 2, whose layout the part's hand-off views and own checks come
-# from, and the grade with its own views and checks; a failure of any part fails the target, and
-# every part runs
+# the compact part, from synthesis to GDS in its own folder
+.PHONY: compact compact-place
+compact: eco2-source
+	$(MAKE) OUTLINE=compact gds
+compact-place: eco2-source
+	$(MAKE) OUTLINE=compact place
+
+# sign-off of both metal revisions of the 1.125 GHz part, of speed grade 1250 and of the compact
+# part: revision 1 from its own configuration, revision 2, whose layout the part's hand-off views
+# and own checks come from, and the grade and the compact part with their own views and checks; a
+# failure of any part fails the target, and every part runs
 OWN_CHECKS ?=
 GRADE_OWN_CHECKS ?=
+COMPACT_OWN_CHECKS ?=
 SIGNOFF_ARGS ?=
-signoff: eco eco2 eco2-source views grade grade-views build/grade_1250/design.json
+signoff: eco eco2 eco2-source views grade grade-views compact compact-views build/grade_1250/design.json
 	status=0; \
 	signoff run signoff/tonbridge_sbr.toml --out build/signoff/tonbridge_sbr $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/tonbridge_sbr_revision_2.toml --out build/signoff/tonbridge_sbr_revision_2 \
 	    $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/tonbridge_sbr_1250.toml --out build/signoff/tonbridge_sbr_1250 $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/tonbridge_sbr_compact.toml --out build/signoff/tonbridge_sbr_compact $(SIGNOFF_ARGS) \
+	    || status=1; \
 	if [ -n "$(strip $(OWN_CHECKS))" ]; then $(MAKE) -k $(OWN_CHECKS) || status=1; fi; \
 	if [ -n "$(strip $(GRADE_OWN_CHECKS))" ]; then $(MAKE) -k $(GRADE_OWN_CHECKS) || status=1; fi; \
+	if [ -n "$(strip $(COMPACT_OWN_CHECKS))" ]; then $(MAKE) -k $(COMPACT_OWN_CHECKS) || status=1; fi; \
 	exit $$status
 
 # checks on the placed design

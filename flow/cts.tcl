@@ -28,6 +28,10 @@ proc buffered_port {bterm} {
             return 1
         }
         set iterms [list $driver]
+        # an output's own buffer drives its pin and no other load
+        if {$::port_output_buffers && ([llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 1)} {
+            return 0
+        }
     } else {
         set iterms [$net getITerms]
     }
@@ -53,8 +57,15 @@ foreach bterm [$block getBTerms] {
         continue
     }
     lassign [pin_centre $bterm] x y
-    insert_buffer -buffer_cell $port_buffer_cell -net [[$bterm getNet] getName] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name port_buffer_$port_buffers
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    if {$port_output_buffers && [$bterm getIoType] eq "OUTPUT"} {
+        # the new buffer takes the pin alone off its net, whatever else the net drives
+        insert_buffer -buffer_cell $port_buffer_cell -load_pins [get_ports [$bterm getName]] \
+            -location $location -buffer_name port_buffer_$port_buffers
+    } else {
+        insert_buffer -buffer_cell $port_buffer_cell -net [[$bterm getNet] getName] \
+            -location $location -buffer_name port_buffer_$port_buffers
+    }
     incr port_buffers
 }
 

@@ -15,6 +15,14 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offse
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset \
     -extend_to_boundary
+# "fit": as many M9 pairs as the base part, the first where it stands and the last as far from the
+# east edge as the base part's, at the pitch that the die width read off the floorplan gives
+if {$m9_pitch eq "fit"} {
+    set die_dx [expr {[[[ord::get_db_block] getDieArea] dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set m9_pitch [expr {round(1000 * ($die_dx - $m9_offset - $m9_width - $m9_spacing - $m9_base_east_gap) \
+        / ($m9_base_pairs - 1)) / 1000.0}]
+    puts [format "M9 pitch %.3f um for a die %.3f um wide" $m9_pitch $die_dx]
+}
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset \
     -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}

@@ -111,6 +111,11 @@ set m9_width 1.6
 set m9_spacing 1.04
 set m9_pitch 18.0
 set m9_offset 4.0
+# an outline of another width gives "fit": the power grid stage then spaces as many M9 strap
+# pairs as the base part has (five) so that the last one stands as far from the east edge as
+# there (1.82 um to the centre of its VSS strap), from the die width that it reads off the floorplan
+set m9_base_pairs 5
+set m9_base_east_gap 1.82
 set macro_m5_width 0.12
 set macro_m5_spacing 0.072
 set macro_m5_pitch 1.2
@@ -124,6 +129,8 @@ set scan_buffer BUFx2_ASAP7_75t_L
 # placement
 set place_density 0.64
 set max_placed_utilization 0.70
+# a spare group stands in two rows, or in up to this many where a narrower one fits nearer
+set spare_group_max_rows 4
 # 3,096 enable pins in clusters of 24 to 32 give 128 leaves, eight to a branch, 16 branches on the root
 set scan_enable_leaf_size 32
 set scan_enable_branch_size 8
@@ -149,6 +156,9 @@ set cts_setup_margin 25
 set cts_hold_margin 15
 # a speed grade gives the scan flops of the paths under the margin SLVT after each setup repair
 set slvt_flop_swap 0
+# 1 gives every output port a buffer that drives its pin and nothing else, so that the load on one
+# output cannot change the delay to another; the base layers, frozen since release 1.0, keep 0
+set port_output_buffers 0
 
 # routing
 set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
@@ -183,4 +193,39 @@ if {$grade eq "1250"} {
     # a trial routed at 800 ps lost 10 ps of hold at FF on the memories' write data from global to
     # detailed route, to 1.5 ps, so hold repair at global route aims higher
     set groute_hold_margin 15
+    # release 1.4: north_valid's port buffer also drove east_sign_valid[0] in release 1.3
+    set port_output_buffers 1
+}
+
+# outline
+# the compact part: the function of metal revision 2 at 888 ps in an outline of 73.98 x 147.96 um,
+# 15% less area than the base part, with its own build folder and the same scripts
+set outline [expr {[info exists ::env(OUTLINE)] ? $::env(OUTLINE) : ""}]
+if {$outline ni {"" compact}} {
+    error "unknown outline $outline"
+}
+if {$outline ne "" && $grade ne ""} {
+    error "an outline and a speed grade are separate parts"
+}
+# the cell name of the hand-off views: the design's own unless a part gives another
+set view_cell $design
+if {$outline eq "compact"} {
+    set synth_dir build/compact/synth
+    set flow_dir build/compact/flow
+    set report_dir $flow_dir/reports
+    set base_metal_revision 2
+    set view_cell tonbridge_sbr_compact
+    # the first synthesis gives 5,777 um2 of cells and 1,170 um2 of macros, which fill 63.7% of
+    # the 73.98 x 147.42 um core; 73.98 um is 274 rows of 0.27 um, and 1,370 sites
+    set die_width 73.98
+    set utilization_target 0.637
+    set m9_pitch fit
+    # 5,970 um2 of movable cells in about 8,990 um2 of free rows; the base part's cells grew by
+    # 6.3 points of its core from synthesis to routing, which comes to about 70% here
+    set place_density 0.66
+    set max_placed_utilization 0.74
+    # the south pins stand closer, so their bands merge, and the channels beside the macros are
+    # 3.2 um narrower; groups of up to six rows (1.9 um wide) fit the gaps under the east capture RAM
+    set spare_group_max_rows 6
+    set port_output_buffers 1
 }

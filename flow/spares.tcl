@@ -240,7 +240,10 @@ for {set dx [expr {-$search_radius / $search_step * $search_step}]} {$dx <= $sea
     }
 }
 set offsets [lsort -integer -index 0 $offsets]
-set shapes [lmap rows [list $group_rows [expr {$group_rows + 1}] [expr {$group_rows + 2}]] {group_shape $rows}]
+set shapes {}
+for {set rows $group_rows} {$rows <= $spare_group_max_rows} {incr rows} {
+    lappend shapes [group_shape $rows]
+}
 proc free_group_near {x y} {
     set origin_y [$::core yMin]
     foreach offset $::offsets {
