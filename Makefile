@@ -38,7 +38,7 @@ YOSYS := yosys
 # is named after a hash of the stage's scripts, its part of flow/settings.tcl and the hash of
 # the stage before it.
 # A speed grade's or an outline's own section of the settings counts in each of its stages.
-STAGE_HEADINGS := synthesis|floorplan|power grid|scan|placement|clock tree|routing|final|eco|grade|outline
+STAGE_HEADINGS := synthesis|floorplan|power grid|scan|placement|clock tree|routing|final|eco|grade|outline|views
 stage_hash = $(shell { echo '$(2)'; echo $(1); \
     awk -v part='$(3)' -v grade='$(GRADE)' -v outline='$(OUTLINE)' '/^\# ($(STAGE_HEADINGS))$$/ { section = substr($$0, 3) } \
         section == "" || section == part || (grade != "" && section == "grade") \
@@ -178,17 +178,15 @@ OWN_CHECKS ?=
 GRADE_OWN_CHECKS ?=
 COMPACT_OWN_CHECKS ?=
 SIGNOFF_ARGS ?=
+SIGNOFF_CONFIGS := tonbridge_sbr tonbridge_sbr_revision_2 tonbridge_sbr_1250 tonbridge_sbr_compact
 signoff: eco eco2 eco2-source views grade grade-views compact compact-views build/grade_1250/design.json
 	status=0; \
-	signoff run signoff/tonbridge_sbr.toml --out build/signoff/tonbridge_sbr $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/tonbridge_sbr_revision_2.toml --out build/signoff/tonbridge_sbr_revision_2 \
-	    $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/tonbridge_sbr_1250.toml --out build/signoff/tonbridge_sbr_1250 $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/tonbridge_sbr_compact.toml --out build/signoff/tonbridge_sbr_compact $(SIGNOFF_ARGS) \
-	    || status=1; \
-	if [ -n "$(strip $(OWN_CHECKS))" ]; then $(MAKE) -k $(OWN_CHECKS) || status=1; fi; \
-	if [ -n "$(strip $(GRADE_OWN_CHECKS))" ]; then $(MAKE) -k $(GRADE_OWN_CHECKS) || status=1; fi; \
-	if [ -n "$(strip $(COMPACT_OWN_CHECKS))" ]; then $(MAKE) -k $(COMPACT_OWN_CHECKS) || status=1; fi; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml --out build/signoff/$$config $(SIGNOFF_ARGS) || status=1; \
+	done; \
+	for list in "$(strip $(OWN_CHECKS))" "$(strip $(GRADE_OWN_CHECKS))" "$(strip $(COMPACT_OWN_CHECKS))"; do \
+	    if [ -n "$$list" ]; then $(MAKE) -k $$list || status=1; fi; \
+	done; \
 	exit $$status
 
 # checks on the placed design

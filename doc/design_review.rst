@@ -447,3 +447,81 @@ at 800 ps and the flop and cell figures of the kit's Liberty.
        match at both side edges.
      - sign-off ``power`` and ``ir`` of the grade
        (1.39% at 54.9 mW)
+
+Review of the compact part
+--------------------------
+
+The plan of the compact part (Specification, section Compact part) and of
+release 1.4 was worked through across operation, limits and budgets, with
+the routed layouts of release 1.3 and the first synthesis of the part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - Rebuilding the grade replaces released views under the same names,
+       and its +5.7 ps of hold at FF was closed on the layout of release
+       1.3.
+     - serious
+     - Every output of the grade gets a buffer of its own that drives only
+       its pin (Specification, section Port drivers), so the grade gets new
+       base layers in release 1.4. Its pins stay equal to the LEF of release
+       1.2, its Liberty names release 1.4 in its ``revision`` attribute,
+       and Integration lists what changed against release 1.3.
+     - sign-off ``slack`` and ``rebuilt`` of the grade, and its own
+       model-accuracy check (@C1@)
+   * - C2
+     - CI would take about 27 minutes against its aim of 20 (1,252 s at
+       release 1.3, plus about 390 s for the compact part's steps).
+     - serious
+     - The three flows through placement and the function checks run side
+       by side. The compact part's design and bench are revision 2's, which
+       CI already checks, so only its layout steps are added.
+     - a clean CI run, timed per step (@C2@)
+   * - C3
+     - At the 18 um M9 pitch and offsets of the 1.125 GHz part only four
+       strap pairs fit in 73.98 um, and the east 12.5 um, with the east
+       capture memory, has no supply pin and is fed over M8 from one side,
+       for 2.3 to 3.4 times the drop of an interior span.
+     - serious
+     - The M9 pitch is derived from the width (16.38 um), so five pairs fit
+       with the last as near the east edge as in the 1.125 GHz part.
+     - sign-off ``ir`` of the compact part (@C3@)
+   * - C4
+     - The first synthesis fills 63.4% of the core, and the floorplan check
+       compares with a fixed 54%, so the CI floorplan check would fail.
+     - serious
+     - The part's own starting utilization is a setting of its section
+       (63.7%, from the first synthesis of revision 2), and the check reads
+       the setting.
+     - the floorplan check on the compact part with its negative test
+       (@C4@)
+   * - C5
+     - About 5,970 um2 of movable cells in about 8,990 um2 of free rows give
+       a density of 0.66, above the 0.64 of the 1.125 GHz part, and routed
+       utilization comes to about 70%, at that part's ceiling.
+     - minor
+     - The placement density (0.66) and the placed-utilization ceiling
+       (74%) are set from the part's own figures.
+     - the compact part's placement record (runs, "Compact part") (@C5@)
+   * - C6
+     - The testbench, the sign-off and the row script use the module
+       ``tonbridge_sbr``.
+     - minor
+     - The views' cell name is given when they are written, and the row
+       and model-accuracy scripts read it from the same setting
+       (``view_cell``).
+     - row timing and model accuracy on the compact part's views (@C6@)
+   * - C7
+     - The 1.125 GHz part gives ``east_sign_valid[0]`` a buffer of its own
+       beside its pin, and its views are within 1.29 ps at half and twice
+       the loads.
+     - minor
+     - None needed. Its base layers are frozen and rebuild identical.
+     - the 1.125 GHz part's own model-accuracy check (@C7@)

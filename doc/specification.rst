@@ -857,3 +857,118 @@ the 2% limit. Sign-off of the grade (the ``power`` and ``ir`` checks of
 ``signoff/tonbridge_sbr_1250.toml``) gives 54.9 mW on the workload, 20.2 mW
 of it in the memories, and a static drop of 1.39% on VDD. Like every figure
 that involves the memories, these are estimates.
+
+Compact part
+------------
+
+The compact part, ``tonbridge_sbr_compact``, has the function, clock and
+budgets of the 1.125 GHz part in an outline 15% smaller, for a chip whose
+tributary row of 32 instances has about 2.37 mm instead of the 2.58 mm that
+the 80.46 um pitch takes. It is built as base layers of its own from the RTL
+of metal revision 2, synthesised with ``METAL_REVISION`` 2, so ``STATUS``
+reads revision 2 and ``TAPS`` 7 and the saturation flag ``STATUS[6]`` is part
+of the synthesised logic. The pipeline, the latency of 12 cycles, the clock at
+888 ps, the four macros, the spare groups and the revision cells are those of
+the 1.125 GHz part. The part abuts only itself. Its views carry the cell name
+``tonbridge_sbr_compact``, while the design, its netlist and the testbench
+keep the module ``tonbridge_sbr``.
+
+``make compact`` builds the part into ``build/compact`` with
+``OUTLINE=compact``, which selects the section ``outline`` of
+``flow/settings.tcl``. Every flow script is shared with the other parts and
+reads the outline off the database, so the floorplan, the pins, the macro
+places, the power grid, the spare grid and the clock trunk follow the die
+width. The part is signed off with ``signoff/tonbridge_sbr_compact.toml``.
+
+Outline
+~~~~~~~
+
+The height stays twice the width, and the area must be at most 11,000 um2,
+so ``2 W^2 <= 11,000`` gives ``W <= 74.16`` um. The width is rounded down to
+a multiple of 0.27 um, which gives 73.98 um (1,370 sites, and 548 rows in
+the height). The outline is 73.98 by 147.96 um (10,946.1 um2), and the core,
+one row short of the south and north edges, is 73.98 by 147.42 um
+(10,906.1 um2).
+
+The first synthesis of revision 2 gives 5,776.9 um2 of cells and 1,170.4 um2
+of macros, which fill 63.7% of the core. This is the part's own starting
+utilization, set in its section of the settings and held by the floorplan
+check. Revision 2 adds 32 um2 to the 5,744.8 um2 of the base layers'
+synthesis, which alone would give 63.4%.
+
+Macro row and channels
+~~~~~~~~~~~~~~~~~~~~~~
+
+The four macros are 8.36 um wide each, so the macro row takes 33.4 um of the
+73.98 um. The capture memories stay flush with the side edges and the
+aligner memories stand either side of a centre channel of 16.2 um, as in the
+1.125 GHz part. The two side channels between each capture memory and its
+aligner memory are therefore 12.2 um wide, against 15.4 um in the 1.125 GHz
+part. The capture memories' pin edges face these channels, and the 2 um
+halo and the 6 um pin channel beside each pin edge leave about 4 um of rows
+between the aligner memories and the capture memories' pin channels.
+
+Pins
+~~~~
+
+Every pin keeps its name, direction, edge, layer and order along its edge,
+and every west pin has its east partner at the same offset and layer. The
+side bands start at 52.0 um as in the 1.125 GHz part, so the 179 pins of each
+side edge stand from 52.0 to 128.0 um, 20 um below the north edge. The south
+and north offsets are derived from the width again. On the south edge the
+ends of the scan chains stand under eight columns of the width, and the
+sample buses either side of the centre, so the two interleave. Laid out on
+the narrower die by the same rules, 14 of the 52 south pins changed their
+place in the order. The south edge is therefore laid out on the width of the
+1.125 GHz part and every offset scaled by 73.98 / 80.46, which keeps the
+order and puts the samples 0.88 um apart instead of 0.96 um. The north
+outputs stay centred at a pitch of 0.96 um. The own pin-match check of the
+part compares names, directions, edges, layers and order with the LEF of
+the 1.125 GHz part.
+
+Placement
+~~~~~~~~~
+
+At placement the part has 6,168.8 um2 of cells in 9,085.5 um2 of free rows, a
+density of 0.68, so global placement runs at a target density of 0.66 against
+0.64 in the 1.125 GHz part. From synthesis to routing the cells of the
+1.125 GHz part grew from 5,744.8 to 6,383.0 um2 (11.1%), 5.5 points of its
+core. The same growth takes the compact part to about 70% of its core, at
+the 1.125 GHz part's ceiling of 70%, so the compact part's placed
+utilization ceiling is 74%.
+
+The spare grid follows the core. The groups stand on a grid of 5 by 10 at
+14.80 by 14.74 um, and groups are added where a row point is farther than
+14 um from every group. The south pins stand closer, so their keep-out bands
+merge, and the side channels are narrower, so a group may take up to six
+rows (1.9 um wide) where the 1.125 GHz part allows four. This gives 50
+groups.
+
+Power grid
+~~~~~~~~~~
+
+The grid is that of section Power grid, except the pitch of the M9 straps.
+At 18 um only four strap pairs fit in 73.98 um, and the east 12.5 um, with
+the east capture memory, would have no supply pin and be fed over M8 from
+one side. The part keeps the five pairs of the 1.125 GHz part, the first at
+4.0 um and the last as far from the east edge as there (1.82 um from the
+centre of its VDD strap to the edge), so the pitch is ``(73.98 - 4.0 - 2.64 - 1.82) / 4 =
+16.38`` um. The power grid stage derives it from the die width.
+
+Clock
+~~~~~
+
+The trunk runs from the buffer beside the clock pin at the southwest corner
+to a buffer at the centre of the registers, which the clock tree stage
+finds from the placed registers, as in the 1.125 GHz part. The targets of
+section Clocking apply.
+
+Port drivers
+~~~~~~~~~~~~
+
+Every output of the compact part and of speed grade 1250 has a buffer of its
+own that drives its pin and nothing else, so that the load on one output
+cannot change the delay to another. In release 1.3 the clock tree stage put
+one buffer on the whole net of ``north_valid``, which also fed the buffer of
+``east_sign_valid[0]``. The base layers of the 1.125 GHz part are frozen
+and keep their buffers.

@@ -100,30 +100,37 @@ foreach group $side_groups {
 }
 
 # south: clock at the southwest corner, samples under the input registers either side of
-# the centre, each scan chain's ends under its own column
-set centre [expr {$die_width / 2}]
-place_port clk_core M7 0.6 0
+# the centre, each scan chain's ends under its own column; the scan columns and the sample buses
+# interleave, so the edge is laid out on the width of the base part and scaled to the die, which
+# keeps every pin's place in the order
+set south_scale [expr {$die_width / $south_pin_reference_width}]
+proc place_south_port {name layer x} {
+    place_port $name $layer [expr {$x * $::south_scale}] 0
+}
+set centre [expr {$south_pin_reference_width / 2}]
+place_south_port clk_core M7 0.6
 set path0 [ports_matching south_path0_sample*]
 set path1 [ports_matching south_path1_sample*]
 set x [expr {$centre - 1.5 - [llength $path0] * $south_pin_pitch}]
 foreach name $path0 {
-    place_port $name M5 $x 0
+    place_south_port $name M5 $x
     set x [expr {$x + $south_pin_pitch}]
 }
-place_port south_frame M5 $centre 0
+place_south_port south_frame M5 $centre
 set x [expr {$centre + 1.5}]
 foreach name $path1 {
-    place_port $name M5 $x 0
+    place_south_port $name M5 $x
     set x [expr {$x + $south_pin_pitch}]
 }
-place_port rst_core_n M7 [expr {$centre - 0.7}] 0
-place_port scan_en M7 [expr {$centre + 0.7}] 0
+place_south_port rst_core_n M7 [expr {$centre - 0.7}]
+place_south_port scan_en M7 [expr {$centre + 0.7}]
 set columns [llength [ports_matching scan_in*]]
-set column_width [expr {$die_width / $columns}]
+set column_width [expr {$south_pin_reference_width / $columns}]
 for {set chain 0} {$chain < $columns} {incr chain} {
-    place_port scan_in\[$chain\] M7 [expr {($chain + 0.25) * $column_width}] 0
-    place_port scan_out\[$chain\] M7 [expr {($chain + 0.75) * $column_width}] 0
+    place_south_port scan_in\[$chain\] M7 [expr {($chain + 0.25) * $column_width}]
+    place_south_port scan_out\[$chain\] M7 [expr {($chain + 0.75) * $column_width}]
 }
+set centre [expr {$die_width / 2}]
 
 # north: outputs over the output registers
 set outputs [ports_matching {north_sample* north_valid}]

@@ -91,6 +91,8 @@ set side_pin_start 52.0
 set side_pin_pitch 0.384
 set side_group_gap 1.92
 set south_pin_pitch 0.96
+# the south edge of every outline is the base part's, scaled to the die width
+set south_pin_reference_width 80.46
 set north_pin_pitch 0.96
 
 # power grid
@@ -113,7 +115,7 @@ set m9_pitch 18.0
 set m9_offset 4.0
 # an outline of another width gives "fit": the power grid stage then spaces as many M9 strap
 # pairs as the base part has (five) so that the last one stands as far from the east edge as
-# there (1.82 um to the centre of its VSS strap), from the die width that it reads off the floorplan
+# there (1.82 um from the centre of its VDD strap), from the die width that it reads off the floorplan
 set m9_base_pairs 5
 set m9_base_east_gap 1.82
 set macro_m5_width 0.12
@@ -229,3 +231,8 @@ if {$outline eq "compact"} {
     set spare_group_max_rows 6
     set port_output_buffers 1
 }
+
+# views
+# the release that made the views of a part with base layers of its own, stated in its Liberty;
+# the views of the base layers and their metal revisions keep the text of their release
+set view_revision [expr {$grade ne "" || $outline ne "" ? "1.4" : ""}]

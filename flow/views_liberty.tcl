@@ -357,9 +357,9 @@ puts [format "arrivals of %d outputs at %d clock slews in %.1f s" [dict size $ar
 
 # scan_en stays free, so that it and the scan inputs get arcs as well
 # A speed grade names its library apart, while the cell keeps the design's name, so that either
-# grade can stand in the same row.
+# grade can stand in the same row. A part of another outline gives its cell a name of its own.
 set library_name [expr {[info exists ::env(VIEWS_LIBRARY)] ? $::env(VIEWS_LIBRARY) : $design}]
-write_timing_model -library_name $library_name -cell_name $design $raw_liberty
+write_timing_model -library_name $library_name -cell_name $view_cell $raw_liberty
 
 # reference register of the port budgets, as the constraints' helper picks it in sign-off's
 # one-corner session of mode func
@@ -515,6 +515,7 @@ set depth 0
 set supply ""
 set template_lines {}
 set transition_axis [join [lmap value $transitions {format %.5f $value}] {, }]
+set revision_written 0
 foreach line $raw {
     if {$supply ne ""} {
         if {[regexp {^\s*\}$} $line]} {
@@ -549,6 +550,13 @@ foreach line $raw {
             }
             set template_lines {}
         }
+        continue
+    }
+
+    # the release that made the views, where the part's settings give one
+    if {[info exists view_revision] && $view_revision ne "" && !$revision_written && [regexp {^library\s*\(} $line]} {
+        lappend out $line "  revision : \"$view_revision\";"
+        set revision_written 1
         continue
     }
     if {[regexp {^\s*area : } $line]} {
@@ -616,6 +624,9 @@ foreach {table kind} [list $margins check $arrivals clock-to-output] {
     }
 }
 
+if {[info exists view_revision] && $view_revision ne "" && !$revision_written} {
+    error "the model has no library line for the revision $view_revision"
+}
 dict for {name entry} $port_limits {
     if {$entry ne "written"} {
         error "$name has a limit but no pin in the model"

@@ -53,11 +53,20 @@ incr checked
 if {$placed_utilization > $max_placed_utilization} {
     fail [format "utilization: placed %.1f%% is above %.0f%%" [expr {100 * $placed_utilization}] [expr {100 * $max_placed_utilization}]]
 }
-set report [open $report_dir/2_floorplan.txt]
-set synthesized [regexp -inline {utilization_pct [0-9.]+} [read $report]]
-close $report
-if {![llength $synthesized] || abs([lindex $synthesized 0 1] - 54.0) > 1.0} {
-    fail "utilization: the floorplan report gives '$synthesized', not 54% at synthesis"
+set report_file [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : "$report_dir/2_floorplan.txt"}]
+set planned [expr {100 * $utilization_target}]
+if {![file readable $report_file]} {
+    fail "utilization: no floorplan report $report_file"
+} else {
+    set report [open $report_file]
+    set text [read $report]
+    close $report
+    if {![regexp {utilization_pct ([0-9.]+)} $text -> synthesized]} {
+        fail "utilization: the floorplan report $report_file gives no utilization_pct"
+    } elseif {abs($synthesized - $planned) > 1.0} {
+        fail [format "utilization: the floorplan report gives %s%% at synthesis, not the %.1f%% of the settings" \
+            $synthesized $planned]
+    }
 }
 
 # macros: inside the core, on the manufacturing and track grid, apart, and in one row with the

@@ -44,13 +44,16 @@ if {[info exists ::env(ACCURACY_ROLE)]} {
             read_liberty $kit_dir/lib/${cell}_$macro_view.lib
         }
         read_verilog $::env(ACCURACY_NETLIST)
-        link_design tonbridge_sbr
+        link_design $design
         read_spef [string map [list %CORNER% $corner] $::env(ACCURACY_SPEF)]
     } elseif {$role eq "model"} {
         foreach lib [cell_libs R $kit_corner INVBUF] {
             read_liberty $lib
         }
         read_liberty $liberty
+        if {[get_lib_cells -quiet */$view_cell] eq ""} {
+            error "$liberty holds no cell $view_cell"
+        }
         set singles {}
         set buses {}
         foreach {- name direction} [regexp -all -inline {\spin\("([^"]+)"\)\s*\{\s*direction : (\w+);} $text] {
@@ -72,7 +75,7 @@ if {[info exists ::env(ACCURACY_ROLE)]} {
             set range "\[[tcl::mathfunc::max {*}$indices]:[tcl::mathfunc::min {*}$indices]\]"
             puts $channel "  [dict get $bus_direction $name] $range $name;"
         }
-        puts $channel "  tonbridge_sbr u_block ([join [lmap name $names {format .%s(%s) $name $name}] {, }]);"
+        puts $channel "  $view_cell u_block ([join [lmap name $names {format .%s(%s) $name $name}] {, }]);"
         puts $channel "endmodule"
         close $channel
         read_verilog $wrapper
@@ -96,9 +99,9 @@ if {[info exists ::env(ACCURACY_ROLE)]} {
         set_timing_derate -late 1.10 -cell_delay $typical_only
     } else {
         # the model's arcs hold the block's own derates already; a speed grade names its library
-        # apart
-        set_timing_derate -early 1.0 -cell_delay [get_lib_cells */tonbridge_sbr]
-        set_timing_derate -late 1.0 -cell_delay [get_lib_cells */tonbridge_sbr]
+        # apart, and a part of another outline its cell
+        set_timing_derate -early 1.0 -cell_delay [get_lib_cells */$view_cell]
+        set_timing_derate -late 1.0 -cell_delay [get_lib_cells */$view_cell]
     }
     # the design gets the limits of the Liberty under test as well, so that both see the same edges
     if {$driver eq "max_transition"} {

@@ -1,3 +1,4 @@
+source flow/settings.tcl
 set failures {}
 proc fail {message} {
     lappend ::failures $message
@@ -28,9 +29,9 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 read_lef $::env(PIN_LEF)
-set master [[ord::get_db] findMaster [$block getName]]
+set master [[ord::get_db] findMaster $view_cell]
 if {$master eq "NULL"} {
-    fail "pin match: the LEF has no macro [$block getName]"
+    fail "pin match: the LEF has no macro $view_cell"
     finish "no macro"
 }
 
@@ -72,6 +73,28 @@ proc master_ports {master} {
     return $ports
 }
 set lef_ports [master_ports $master]
+
+# edge of a pin, its place along the edge as twice the centre of its first shape, and its layers
+proc edge_place {shapes width height} {
+    set edge inside
+    set along ""
+    foreach item $shapes {
+        lassign $item layer x0 y0 x1 y1
+        if {$x0 == 0} {
+            lassign [list west [expr {$y0 + $y1}]] edge along
+        } elseif {$x1 == $width} {
+            lassign [list east [expr {$y0 + $y1}]] edge along
+        } elseif {$y0 == 0} {
+            lassign [list south [expr {$x0 + $x1}]] edge along
+        } elseif {$y1 == $height} {
+            lassign [list north [expr {$x0 + $x1}]] edge along
+        } else {
+            continue
+        }
+        break
+    }
+    return [list $edge $along [lsort -unique [lmap item $shapes {lindex $item 0}]]]
+}
 
 # outline and ports of the LEF against the database
 if {[$master getWidth] != [$die dx] || [$master getHeight] != [$die dy]} {
@@ -150,9 +173,17 @@ if {![info exists ::env(PIN_REFERENCE_LEF)]} {
 }
 
 # Every pin of the LEF against the LEF of the part that it must be able to replace in a row: name,
-# direction, use, layer, offset and size. The reference is read from a copy under a name of its
-# own, because odb refuses a second library of the same name.
+# direction, use, layer, offset and size. A part of another outline is held to the order of the
+# reference's pins instead: name, direction, use, edge, layer and the order along each edge, with
+# offsets of its own. The reference is read from a copy under a name of its own, because odb
+# refuses a second library of the same name.
 set reference $::env(PIN_REFERENCE_LEF)
+set reference_cell [expr {[info exists ::env(PIN_REFERENCE_CELL)] ? $::env(PIN_REFERENCE_CELL) : $design}]
+set match [expr {[info exists ::env(PIN_REFERENCE_MATCH)] ? $::env(PIN_REFERENCE_MATCH) : "shape"}]
+if {$match ni {shape order}} {
+    fail "pin match: PIN_REFERENCE_MATCH '$match' is neither shape nor order"
+    finish $summary
+}
 if {![file isfile $reference]} {
     fail "pin match: PIN_REFERENCE_LEF '$reference' is not a file"
     finish $summary
@@ -169,16 +200,95 @@ if {$reference_library eq "NULL"} {
     fail "pin match: $reference was not read as a library"
     finish $summary
 }
-set reference_master [$reference_library findMaster [$block getName]]
+set reference_master [$reference_library findMaster $reference_cell]
 if {$reference_master eq "NULL"} {
-    fail "pin match: the reference LEF has no macro [$block getName]"
+    fail "pin match: the reference LEF has no macro $reference_cell"
     finish $summary
+}
+set reference_ports [master_ports $reference_master]
+if {$match eq "order"} {
+    # edge and place along it of each signal pin, from the first shape on the edge
+    set placed {}
+    foreach {side ports cell} [list lef $lef_ports $master reference $reference_ports $reference_master] {
+        dict for {name port} $ports {
+            lassign $port direction use shapes
+            if {$use in {POWER GROUND}} {
+                continue
+            }
+            dict set placed $side $name [edge_place $shapes [$cell getWidth] [$cell getHeight]]
+        }
+    }
+
+    # pin by pin
+    dict for {name port} $lef_ports {
+        if {![dict exists $reference_ports $name]} {
+            fail "pin order: $name of the LEF is not in the reference LEF"
+            continue
+        }
+        lassign $port direction use
+        lassign [dict get $reference_ports $name] reference_direction reference_use
+        if {$direction ne $reference_direction || $use ne $reference_use} {
+            fail "pin order: $name is $direction $use in the LEF, $reference_direction $reference_use in the reference LEF"
+        }
+        if {![dict exists $placed lef $name] || ![dict exists $placed reference $name]} {
+            continue
+        }
+        lassign [dict get $placed lef $name] edge - layers
+        lassign [dict get $placed reference $name] reference_edge - reference_layers
+        if {$edge eq "inside"} {
+            fail "pin order: $name touches no edge of the LEF"
+        } elseif {$edge ne $reference_edge} {
+            fail "pin order: $name is on the $edge edge in the LEF, on the $reference_edge edge in the reference LEF"
+        }
+        if {$layers ne $reference_layers} {
+            fail "pin order: $name is on [join $layers {, }] in the LEF, on [join $reference_layers {, }] in the reference LEF"
+        }
+    }
+    dict for {name port} $reference_ports {
+        if {![dict exists $lef_ports $name]} {
+            fail "pin order: $name of the reference LEF is missing from the LEF"
+        }
+    }
+
+    # order along each edge, south to north and west to east, of the pins that both put on it
+    set counts {}
+    foreach edge {west east south north} {
+        set sequences {}
+        foreach side {lef reference} other {reference lef} {
+            set entries {}
+            dict for {name entry} [dict get $placed $side] {
+                if {[lindex $entry 0] eq $edge && [dict exists $placed $other $name]
+                        && [lindex [dict get $placed $other $name] 0] eq $edge} {
+                    lappend entries [list $name [lindex $entry 1]]
+                }
+            }
+            set entries [lsort -integer -index 1 [lsort -dictionary -index 0 $entries]]
+            dict set sequences $side [lmap entry $entries {lindex $entry 0}]
+        }
+        set out_of_place 0
+        set first ""
+        set position 0
+        foreach ours [dict get $sequences lef] theirs [dict get $sequences reference] {
+            incr position
+            if {$ours ne $theirs} {
+                incr out_of_place
+                if {$first eq ""} {
+                    set first "position $position holds $ours in the LEF and $theirs in the reference LEF"
+                }
+            }
+        }
+        set count [llength [dict get $sequences lef]]
+        if {$out_of_place} {
+            fail "pin order: $out_of_place of the $count pins on the $edge edge are out of the reference's order, first at $first"
+        }
+        lappend counts "$count $edge"
+    }
+    finish "$summary, pin order against $reference_cell of $reference on [join $counts {, }] pins"
 }
 if {[$master getWidth] != [$reference_master getWidth] || [$master getHeight] != [$reference_master getHeight]} {
     fail "pin match: the LEF gives [um [$master getWidth]] x [um [$master getHeight]] um, the reference LEF\
         [um [$reference_master getWidth]] x [um [$reference_master getHeight]] um"
 }
-set reference_ports [master_ports $reference_master]
 dict for {name port} $lef_ports {
     if {![dict exists $reference_ports $name]} {
         fail "pin match: $name of the LEF is not in the reference LEF"

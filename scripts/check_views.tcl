@@ -40,11 +40,12 @@ if {$view eq "liberty"} {
             fail "$liberty: $line"
         }
     }
-    # a speed grade names its library apart but keeps the cell name of the design
+    # a speed grade names its library apart but keeps the cell name of the design, and a part of
+    # another outline names its cell apart as well
     set library [expr {[info exists ::env(CHECK_LIBRARY)] ? $::env(CHECK_LIBRARY) : $design}]
-    set cell [get_lib_cells -quiet */$design]
+    set cell [get_lib_cells -quiet */$view_cell]
     if {$cell eq ""} {
-        fail "$liberty holds no cell $library/$design"
+        fail "$liberty holds no cell $library/$view_cell"
         finish $liberty
     }
     set found_library [[$cell liberty_library] name]
@@ -108,6 +109,18 @@ if {$view eq "liberty"} {
     }
     close $channel
 
+    # the release that made the model, where the part's settings give one
+    if {[info exists view_revision] && $view_revision ne ""} {
+        set channel [open $liberty]
+        set text [read $channel]
+        close $channel
+        if {![regexp -line {^\s*revision\s*:\s*"([^"]*)"\s*;} $text -> revision]} {
+            fail "$liberty states no revision"
+        } elseif {$revision ne $view_revision} {
+            fail "$liberty states revision $revision, not $view_revision"
+        }
+    }
+
     # A check must follow the input's edge and the clock's, so it is a full table over both. A
     # clock-to-output delay must follow the clock's edge and the load.
     proc check_table {name role edge} {
@@ -160,7 +173,7 @@ if {$view eq "liberty"} {
     }
 
     set model_pins {}
-    foreach pin [get_lib_pins $found_library/$design/*] {
+    foreach pin [get_lib_pins $found_library/$view_cell/*] {
         if {[$pin is_bus]} {
             continue
         }

@@ -1,9 +1,13 @@
+source flow/settings.tcl
 set liberty $::env(ROW_LIBERTY)
 set check $::env(ROW_CHECK)
 set skew $::env(ROW_SKEW)
 set output $::env(ROW_OUT)
 set netlist [file rootname $output].v
 read_liberty $liberty
+if {[get_lib_cells -quiet */$view_cell] eq ""} {
+    error "$liberty holds no cell $view_cell"
+}
 
 # model pins by bus: direction and indices
 set channel [open $liberty]
@@ -76,7 +80,7 @@ dict for {net entry} $nets {
     dict lappend connections $receiver ".$input_pin\($net\)"
 }
 foreach instance {a b} {
-    puts $channel_v "  tonbridge_sbr $instance (.clk_core(clock_$instance), [join [dict get $connections $instance] {, }]);"
+    puts $channel_v "  $view_cell $instance (.clk_core(clock_$instance), [join [dict get $connections $instance] {, }]);"
 }
 puts $channel_v "endmodule"
 close $channel_v
@@ -93,8 +97,8 @@ set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
-set_timing_derate -early 1.0 -cell_delay [get_lib_cells */tonbridge_sbr]
-set_timing_derate -late 1.0 -cell_delay [get_lib_cells */tonbridge_sbr]
+set_timing_derate -early 1.0 -cell_delay [get_lib_cells */$view_cell]
+set_timing_derate -late 1.0 -cell_delay [get_lib_cells */$view_cell]
 set_clock_latency -source $skew [get_ports clock_b]
 
 # 4 fF on every neighbour net

@@ -1,12 +1,15 @@
 source flow/settings.tcl
+set source_db [expr {[info exists ::env(SOURCE_DB)] ? $::env(SOURCE_DB) : "$flow_dir/5_place.odb"}]
+set source_report [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : "$report_dir/2_floorplan.txt"}]
+set bad_dir [expr {[info exists ::env(BAD_DIR)] ? $::env(BAD_DIR) : "$flow_dir/bad"}]
 set cases {
     rotated_macro {macros: .* faces its pins to the centre}
     moved_pin {pins: west_ring_valid and east_ring_valid differ in offset or layer}
     broken_chain {scan: chain 3 does not run from scan_in}
     open_supply {supply: .*/VDD is not on a POWER net}
     split_synchroniser {scan: the reset synchroniser's first stage .* is not followed by one of its second stages}
+    off_target_utilization {utilization: the floorplan report gives [0-9.]+% at synthesis, not the [0-9.]+% of the settings}
 }
-set bad_dir $flow_dir/bad
 
 # the next flop of a chain and its SI pin, through buffers
 proc successor {inst} {
@@ -48,7 +51,7 @@ proc port_sink {port pin} {
 
 # in a session of its own, each case damages a copy of the placed database
 if {[info exists ::env(BAD_CASE)]} {
-    read_db $flow_dir/5_place.odb
+    read_db $source_db
     set block [ord::get_db_block]
     switch $::env(BAD_CASE) {
         rotated_macro {
@@ -121,15 +124,35 @@ if {[info exists ::env(BAD_CASE)]} {
     exit
 }
 
+# the placed database with a floorplan report two points off the part's utilization setting
+file mkdir $bad_dir
+set channel [open $source_report]
+set report [read $channel]
+close $channel
+set off_target [format %.1f [expr {100 * $utilization_target + 2.0}]]
+if {![regsub {utilization_pct [0-9.]+} $report "utilization_pct $off_target" report]} {
+    puts "no utilization_pct in $source_report"
+    exit 1
+}
+set channel [open $bad_dir/off_target_utilization.txt w]
+puts -nonewline $channel $report
+close $channel
+
 # each damaged copy must fail the check, with the expected message
 set failures 0
 dict for {case expected} $cases {
-    set ::env(BAD_CASE) $case
-    exec openroad -no_init -exit scripts/test_check_floorplan.tcl >@ stdout 2>@ stderr
-    unset ::env(BAD_CASE)
-    set ::env(CHECK_DB) $bad_dir/$case.odb
-    set status [catch {exec openroad -no_init -exit scripts/check_floorplan.tcl 2>@1} output]
-    unset ::env(CHECK_DB)
+    if {$case eq "off_target_utilization"} {
+        set ::env(CHECK_DB) $source_db
+        set ::env(CHECK_REPORT) $bad_dir/$case.txt
+    } else {
+        set ::env(BAD_CASE) $case
+        exec openroad -no_init -threads 4 -exit scripts/test_check_floorplan.tcl >@ stdout 2>@ stderr
+        unset ::env(BAD_CASE)
+        set ::env(CHECK_DB) $bad_dir/$case.odb
+        set ::env(CHECK_REPORT) $source_report
+    }
+    set status [catch {exec openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl 2>@1} output]
+    unset ::env(CHECK_DB) ::env(CHECK_REPORT)
     if {$status && [regexp "FAIL $expected" $output]} {
         puts "$case: the check fails as it must"
     } else {

@@ -1,3 +1,5 @@
+source flow/settings.tcl
+
 # a speed grade's period goes to the check as -period
 set period_option {}
 if {[lindex $argv 0] eq "-period"} {
@@ -9,8 +11,9 @@ file mkdir $work_dir
 
 # each bad Liberty must fail the check with the expected messages; an arc moved by 11 ps must
 # show at every load, driver and edge point, where the model's own error of up to 1.3 ps adds to it,
-# checks that do not follow the input's edge must show with the slowest edges, and a clock pin
-# without a slew limit leaves the slowest edges undefined
+# checks that do not follow the input's edge must show with the slowest edges, a clock pin
+# without a slew limit leaves the slowest edges undefined, and a model under another cell name
+# than the part's does not link
 set moved {}
 foreach point {specification half_load twice_load weak_driver strong_driver input_limit} {
     lappend moved "FAIL ss $point: east_ring_valid late (rise|fall) is -1\\d\\.\\d ps off"
@@ -23,11 +26,25 @@ set cases [list \
         {{FAIL ss input_limit: west_gradient_tap\[1\] setup (rise|fall) is \+\d+\.\d ps off}} \
     clock_unlimited {drop_limit clk_core} \
         {{FAIL model session at ss input_limit failed .*gives input clk_core no max_transition}} \
-    cut_short {} {{FAIL (model session at ss \w+ failed|.*cut short|no timing written)}}]
+    cut_short {} {{FAIL (model session at ss \w+ failed|.*cut short|no timing written)}} \
+    other_cell {rename_cell} {{FAIL model session at ss specification failed}}]
 set failures 0
 foreach {name change expected} $cases {
     set bad $work_dir/$name.lib
-    if {[lindex $change 0] eq "drop_limit"} {
+    if {$change eq "rename_cell"} {
+        set channel [open $good_liberty]
+        set text [read $channel]
+        close $channel
+        set cell "cell (\"$view_cell\")"
+        if {[string first $cell $text] < 0} {
+            puts "FAIL $name: no $cell in $good_liberty"
+            incr failures
+            continue
+        }
+        set channel [open $bad w]
+        puts -nonewline $channel [string map [list $cell "cell (\"${view_cell}_other\")"] $text]
+        close $channel
+    } elseif {[lindex $change 0] eq "drop_limit"} {
         set channel [open $good_liberty]
         set text [read $channel]
         close $channel

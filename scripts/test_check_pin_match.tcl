@@ -77,20 +77,52 @@ set cases [list \
     moved_database_pin [list check $bad_dir/moved_pin.odb $good_lef [list "$moved is M. .* in the LEF, M. .* in the database"]] \
     moved_database_pin_order [list order $bad_dir/moved_pin.odb "" [list "$moved differs from west_ring_valid in along"]]]
 
-# against a reference LEF: a copy of the LEF with one pin moved, one resized, one on another
-# layer and one missing
-if {[info exists ::env(PIN_REFERENCE_LEF)]} {
-    set resized west_ring_valid
-    set relayered {east_sign[0]}
-    set changed $lef
-    lassign [pin_block $changed $moved] before pin after
-    set changed "$before$shifted$after"
-    lassign [pin_block $changed $resized] before pin after
-    if {![regexp {(RECT\s+\S+ \S+ )(\S+)( \S+ ;)} $pin -> head x1 tail]} {
-        error "no RECT in PIN $resized"
+# the PORT part of a PIN block
+proc port_text {pin} {
+    if {![regexp {\n    PORT\n.*?\n    END\n} $pin port]} {
+        error "no PORT in '[lindex [split $pin \n] 0]'"
     }
-    set wider [regsub {RECT\s+\S+ \S+ \S+ \S+ ;} $pin [format "%s%.3f%s" $head [expr {$x1 + 0.1}] $tail]]
-    set changed "$before$wider$after"
+    return $port
+}
+
+# against a reference LEF: a copy of the LEF with one pin moved and one resized, or in the order
+# mode two pairs of west and east pins that trade places and one pin of the other direction, and
+# in either mode one pin on another layer and one missing
+set match [expr {[info exists ::env(PIN_REFERENCE_MATCH)] ? $::env(PIN_REFERENCE_MATCH) : "shape"}]
+if {[info exists ::env(PIN_REFERENCE_LEF)]} {
+    set changed $lef
+    if {$match eq "order"} {
+        foreach side {west east} {
+            set first ${side}_overlap_path0\[0\]
+            set second ${side}_overlap_path0\[2\]
+            set first_port [port_text [lindex [pin_block $changed $first] 1]]
+            set second_port [port_text [lindex [pin_block $changed $second] 1]]
+            lassign [pin_block $changed $first] before pin after
+            set changed "$before[string map [list $first_port $second_port] $pin]$after"
+            lassign [pin_block $changed $second] before pin after
+            set changed "$before[string map [list $second_port $first_port] $pin]$after"
+        }
+        lassign [pin_block $changed scan_en] before pin after
+        set changed "$before[string map {"DIRECTION INPUT ;" "DIRECTION OUTPUT ;"} $pin]$after"
+        set expected [list \
+            "pin order: 2 of the \\d+ pins on the west edge are out of the reference's order, first at position \\d+ holds west_overlap_path0\\\[2\\\]" \
+            "pin order: 2 of the \\d+ pins on the east edge are out of the reference's order" \
+            "pin order: scan_en is OUTPUT SIGNAL in the LEF, INPUT SIGNAL in the reference LEF"]
+    } else {
+        set resized west_ring_valid
+        lassign [pin_block $changed $moved] before pin after
+        set changed "$before$shifted$after"
+        lassign [pin_block $changed $resized] before pin after
+        if {![regexp {(RECT\s+\S+ \S+ )(\S+)( \S+ ;)} $pin -> head x1 tail]} {
+            error "no RECT in PIN $resized"
+        }
+        set wider [regsub {RECT\s+\S+ \S+ \S+ \S+ ;} $pin [format "%s%.3f%s" $head [expr {$x1 + 0.1}] $tail]]
+        set changed "$before$wider$after"
+        set expected [list \
+            "$moved differs from the reference LEF: offset \\(\[0-9. \]+\\) against" \
+            "$resized differs from the reference LEF: size \[0-9.\]+ x \[0-9.\]+ against"]
+    }
+    set relayered {east_sign[0]}
     lassign [pin_block $changed $relayered] before pin after
     if {![regexp {LAYER (\S+) ;} $pin -> layer]} {
         error "no layer in PIN $relayered"
@@ -99,11 +131,13 @@ if {[info exists ::env(PIN_REFERENCE_LEF)]} {
     set changed "$before[string map [list "LAYER $layer ;" "LAYER $other_layer ;"] $pin]$after"
     lassign [pin_block $changed $dropped] before pin after
     write_file $bad_dir/reference_mismatch.lef "$before[string trimleft $after \n]"
-    lappend cases reference_mismatch [list check $good_db $bad_dir/reference_mismatch.lef [list \
-        "$moved differs from the reference LEF: offset \\(\[0-9. \]+\\) against" \
-        "$resized differs from the reference LEF: size \[0-9.\]+ x \[0-9.\]+ against" \
-        "east_sign\\\[0\\\] differs from the reference LEF: layer $other_layer against $layer" \
-        "$dropped of the reference LEF is missing from the LEF"]]
+    if {$match eq "order"} {
+        lappend expected "pin order: east_sign\\\[0\\\] is on $other_layer in the LEF, on $layer in the reference LEF"
+    } else {
+        lappend expected "east_sign\\\[0\\\] differs from the reference LEF: layer $other_layer against $layer"
+    }
+    lappend expected "$dropped of the reference LEF is missing from the LEF"
+    lappend cases reference_mismatch [list check $good_db $bad_dir/reference_mismatch.lef $expected]
 }
 
 set failures 0

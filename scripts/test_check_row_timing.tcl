@@ -1,3 +1,5 @@
+source flow/settings.tcl
+
 # a speed grade's views: -name of its files, and -period and -skew as the check takes them
 set view_name tonbridge_sbr
 set options {}
@@ -39,7 +41,9 @@ foreach check {setup hold} {
 set cases [list \
     slow_output ss [list $sender(setup) late 400] {FAIL eastbound setup at ss misses by} \
     fast_output ff [list $sender(hold) early -200] {FAIL eastbound hold at ff misses by} \
-    unmatched ss rename {FAIL unmatched pin: east_ring_valid has no partner west_ring_valid}]
+    unmatched ss [list text {pin("west_ring_valid")} {pin("west_ring_valid_renamed")}] \
+        {FAIL unmatched pin: east_ring_valid has no partner west_ring_valid} \
+    other_cell ss [list text "cell (\"$view_cell\")" "cell (\"${view_cell}_other\")"] {FAIL row session setup_ss failed}]
 
 # Where a skew is required, the worst eastbound setup and hold paths are each moved to half of it,
 # so that the row still passes at zero skew but tolerates less than the skew on one side.
@@ -55,12 +59,18 @@ set failures 0
 foreach {name corner change expected} $cases {
     set source [expr {$corner eq "ss" ? $setup_liberty : $hold_liberty}]
     set bad $work_dir/$name.lib
-    if {$change eq "rename"} {
+    if {[lindex $change 0] eq "text"} {
+        lassign $change - old new
         set channel [open $source]
         set text [read $channel]
         close $channel
+        if {[string first $old $text] < 0} {
+            puts "FAIL $name: no '$old' in $source"
+            incr failures
+            continue
+        }
         set channel [open $bad w]
-        puts -nonewline $channel [string map {{pin("west_ring_valid")} {pin("west_ring_valid_renamed")}} $text]
+        puts -nonewline $channel [string map [list $old $new] $text]
         close $channel
     } elseif {[catch {exec tclsh scripts/move_liberty_arc.tcl $source $bad {*}$change} message]} {
         puts "FAIL $name: no bad Liberty made: $message"

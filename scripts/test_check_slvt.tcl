@@ -1,6 +1,6 @@
 source flow/settings.tcl
 set source_db [expr {[info exists ::env(SOURCE_DB)] ? $::env(SOURCE_DB) : "$flow_dir/5_place.odb"}]
-set bad_dir build/own/bad
+set bad_dir [expr {[info exists ::env(BAD_DIR)] ? $::env(BAD_DIR) : "build/own/bad"}]
 set cases {
     slvt_over_cap {FAIL SLVT share 3[6-9]\.[0-9]% is above 35%}
     missing_database {FAIL no database}

@@ -1,3 +1,5 @@
+source flow/settings.tcl
+
 # a speed grade's views: -name of its files, -library of its SS Liberty and -period of its func mode
 set views_dir [lindex $argv 0]
 set view_name tonbridge_sbr
@@ -111,8 +113,29 @@ if {$period ne ""} {
     puts -nonewline $channel $other_period
     close $channel
     lappend cases other_period [list CHECK_VIEW=sdc CHECK_MODE=func CHECK_FILE=$work_dir/other_period.sdc] \
-        "FAIL .* gives clk_core $other.* ps, not $period ps"
+        "FAIL .* gives clk_core \[0-9.\]+ ps, not $period ps"
     lappend expectations CHECK_PERIOD=$period
+}
+
+# a part with a cell name of its own: its Liberty with the design's cell name; a part with a release
+# setting: its Liberty without the revision
+if {$view_cell ne $design} {
+    set channel [open $work_dir/design_cell.lib w]
+    puts -nonewline $channel [string map [list "cell (\"$view_cell\")" "cell (\"$design\")"] $text]
+    close $channel
+    lappend cases design_cell [list CHECK_VIEW=liberty CHECK_FILE=$work_dir/design_cell.lib] \
+        "FAIL .* holds no cell .*/$view_cell"
+}
+if {[info exists view_revision] && $view_revision ne ""} {
+    if {![regsub -line {^\s*revision\s*:[^;]*;\n} $text {} unstated]} {
+        puts "FAIL no revision in $liberty"
+        puts "test_check_views: FAIL"
+        exit 1
+    }
+    set channel [open $work_dir/no_revision.lib w]
+    puts -nonewline $channel $unstated
+    close $channel
+    lappend cases no_revision [list CHECK_VIEW=liberty CHECK_FILE=$work_dir/no_revision.lib] "FAIL .* states no revision"
 }
 
 set failures 0
