@@ -172,20 +172,46 @@ compact-place: eco2-source
 
 # sign-off of both metal revisions of the 1.125 GHz part, of speed grade 1250 and of the compact
 # part: revision 1 from its own configuration, revision 2, whose layout the part's hand-off views
-# and own checks come from, and the grade and the compact part with their own views and checks; a
-# failure of any part fails the target, and every part runs
+# and own checks come from, and the grade and the compact part with their own views and checks.
+# Each configuration runs as soon as its layout and views are built, with the own checks of its
+# part after it, so that under make -j the parts' sign-off overlaps the base layers' ECO stages. A
+# failure of any part fails the target, and every part runs.
 OWN_CHECKS ?=
 GRADE_OWN_CHECKS ?=
 COMPACT_OWN_CHECKS ?=
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 5
 SIGNOFF_CONFIGS := tonbridge_sbr tonbridge_sbr_revision_2 tonbridge_sbr_1250 tonbridge_sbr_compact
-signoff: eco eco2 eco2-source views grade grade-views compact compact-views build/grade_1250/design.json
+.PHONY: $(SIGNOFF_CONFIGS:%=signoff-%)
+
+# run one configuration, then one list of own checks; the verdict goes to build/signoff/NAME.status
+define signoff_config
+	mkdir -p build/signoff
+	rm -f build/signoff/$(1).status
+	status=0; \
+	signoff run signoff/$(1).toml --out build/signoff/$(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	if [ -n "$(strip $(2))" ]; then $(MAKE) -k $(2) || status=1; fi; \
+	echo $$status > build/signoff/$(1).status
+endef
+
+signoff-tonbridge_sbr: eco
+	$(call signoff_config,tonbridge_sbr,)
+
+signoff-tonbridge_sbr_revision_2: eco2 eco2-source views
+	$(call signoff_config,tonbridge_sbr_revision_2,$(OWN_CHECKS))
+
+signoff-tonbridge_sbr_1250: grade grade-views build/grade_1250/design.json
+	$(call signoff_config,tonbridge_sbr_1250,$(GRADE_OWN_CHECKS))
+
+signoff-tonbridge_sbr_compact: compact compact-views eco2-source
+	$(call signoff_config,tonbridge_sbr_compact,$(COMPACT_OWN_CHECKS))
+
+signoff: $(SIGNOFF_CONFIGS:%=signoff-%)
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	    signoff run signoff/$$config.toml --out build/signoff/$$config $(SIGNOFF_ARGS) || status=1; \
-	done; \
-	for list in "$(strip $(OWN_CHECKS))" "$(strip $(GRADE_OWN_CHECKS))" "$(strip $(COMPACT_OWN_CHECKS))"; do \
-	    if [ -n "$$list" ]; then $(MAKE) -k $$list || status=1; fi; \
+	    verdict=$$(cat build/signoff/$$config.status 2>/dev/null || echo missing); \
+	    echo "$$config: $$( [ "$$verdict" = 0 ] && echo pass || echo "fail ($$verdict)" )"; \
+	    [ "$$verdict" = 0 ] || status=1; \
 	done; \
 	exit $$status
 

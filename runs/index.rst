@@ -259,3 +259,33 @@ ideal.
      - 0
      - 54,228 (grade), 53,828 (part)
      - 12,948
+   * - Compact part, first measurement: the routed 1.125 GHz part read for area
+     - layout of ``77ad954`` (base layers)
+     - reading only (``scripts/report_area.tcl``)
+     - +35.0 (sign-off of release 1.3)
+     - 0
+     - +11.1
+     - 0 (M2 34.9%, M3 51.4%)
+     - 0
+     - 53,828
+     - 12,948
+   * - Compact part, first placement: spare groups found no place under the east capture memory
+     - working tree before ``9a4814e``
+     - placement stopped
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 10,946
+   * - Compact part, first build: groups of up to six rows
+     - ``9a4814e``
+     - GDS, sign-off: every check passes but ``rebuilt`` and ``record``; the own pin-order check fails on the south edge
+     - +37.8
+     - 0
+     - +6.3
+     - 0 (M2 41.7%, M3 56.4%)
+     - 0
+     - 53,737
+     - 10,946

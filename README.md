@@ -129,19 +129,29 @@ on the grade.
 
 ## Build and test
 
-The test command is `make ci` (called by `.ci/run`). It checks that the
-committed cases of both metal revisions equal what the model writes, runs the
-model's self-check, runs `signoff` on function for revision 1 (lock, design,
-bench, coverage, mutants) and for revision 2 (lock, design, bench, on the
-patched copy of `make eco2-source`), runs the row test of four instances,
-runs the flow through placement with the constraint and floorplan checks and
-their negative tests, runs the four-state reset simulation and the scan shift
-simulation on the placed netlist with their negative tests, and runs `signoff
-run --early` on the placed database. For speed grade 1250 it runs lock,
-design and bench of its own configuration (its bench runs at 0.8 ns), the
-grade's flow through placement and `signoff run --early` on that database.
-On a clean clone of `698dc69` it passed 12 of 12 in 1,252 s, of which the
-grade's three steps took 387 s (its flow through placement 328 s).
+The test command is `make ci` (called by `.ci/run`). After one step that
+makes the kit's run-time copies and the patched copy of revision 2, four lanes
+run side by side. The function lane checks that the committed cases of both
+metal revisions equal what the model writes, runs the model's self-check,
+runs `signoff` on function for revision 1 (lock, design, bench, coverage,
+mutants), for revision 2 and for speed grade 1250 (lock, design, bench; the
+grade's bench runs at 0.8 ns), and runs the row test of four instances. The
+base lane runs the flow of the 1.125 GHz part through placement with the
+constraint and floorplan checks and their negative tests, the four-state
+reset simulation and the scan shift simulation on the placed netlist with
+their negative tests, and `signoff run --early` on the placed database. The
+grade lane and the compact lane run the flow of their part through placement
+and `signoff run --early` on it, and the compact lane also holds the placed
+compact part to its own floorplan targets with the floorplan check and its
+negative test.
+
+CI leaves out the compact part's lock, design and bench, because its design
+description and bench are revision 2's at 888 ps, which the function lane
+already checks, and the reset and scan simulations of the grade and the
+compact part, whose RTL is revision 2's and whose chains are built by the
+same scripts as the 1.125 GHz part's. Routing, sign-off and the own checks on
+routed layouts take hours and run in `make signoff`.
+@CI_TIME@
 
 | target | does |
 |---|---|
