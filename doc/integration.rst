@@ -11,8 +11,8 @@ defined in Interface.
 The figures in this chapter come from the build of release 1.1 (runs,
 "Release 1.1"), from the sign-off command and the project's own scripts on
 the routed database of metal revision 1, except where a passage names
-release 1.0. Section Speed grade 1250 gives the figures of that part's own
-build.
+release 1.0. Sections Speed grade 1250 and Compact part give the figures of
+those parts' own builds.
 
 Abutment
 --------
@@ -694,6 +694,44 @@ part. The test controller must space the clock edges around a change of
 ``scan_en`` by at least 11 periods of 800 ps (8.8 ns), so a controller that
 keeps the 9.77 ns of the 1.125 GHz part serves both.
 
+Changes in release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 builds the grade again on base layers of its own, so that every
+output has a buffer that drives its pin and nothing else (Specification,
+section Port drivers). Against release 1.3 (commit ``77ad954``, whose grade
+``make grade`` still rebuilds at that commit), the chip sees these changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - release 1.3
+     - release 1.4
+   * - pins and LEF
+     - as release 1.2
+     - unchanged, equal to release 1.2's LEF
+   * - port buffers
+     - 372, one of them shared by ``north_valid`` and ``east_sign_valid[0]``
+     - 376, one for each output
+   * - model accuracy at half and twice the loads
+     - ``east_sign_valid[0]`` up to 28.4 ps off
+     - every arc within 1.3 ps
+   * - setup at SS (func) and hold at FF
+     - +10.4 ps and +5.7 ps
+     - @GRADE_SLACK@
+   * - neighbour skew tolerated
+     - -81.4 to +65.2 ps
+     - -77.5 to +63.6 ps
+   * - Liberty
+     - no ``revision`` attribute
+     - ``revision : "1.4"``, same file and library names
+
+The Liberty files replace those of release 1.3 under the same names, so a
+chip that keeps the timing of release 1.3 must take its views from that
+commit.
+
 Views of the grade
 ~~~~~~~~~~~~~~~~~~
 
@@ -732,14 +770,11 @@ section Hand-off views.
 Both parts carry the cell name ``tonbridge_sbr``, so a chip links the views
 of one part, and all of its rows are of that part. The grade's Liberty is
 held to the same 10 ps accuracy at the six points of section Model accuracy
-(``make grade-check-model-accuracy``). Every arc is within 0.4 ps but those
-of ``east_sign_valid[0]`` at half and twice the loads, which are up to 28.4
-ps off at SS. The path to that output passes through the port buffer of
-``north_valid``, so the load that the chip puts on ``north_valid`` changes
-its delay, which no Liberty arc can follow. At the specification's loads the
-arc is within 0.1 ps. A chip that loads ``north_valid`` with more than 10 fF
-must allow about 3 ps more clock-to-output on ``east_sign_valid[0]`` for each
-further femtofarad at SS. The item is open in ``signoff/pending``.
+(``make grade-check-model-accuracy``). Every arc is within 1.3 ps (worst
+``north_sample[37]`` late fall at SS and twice the load, +1.26 ps). In
+release 1.3 the path to ``east_sign_valid[0]`` passed through the port
+buffer of ``north_valid``, so the load on ``north_valid`` changed its delay
+by up to 28.4 ps. Each output now has a buffer of its own.
 
 Neighbour timing at 800 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -747,8 +782,8 @@ Neighbour timing at 800 ps
 ``make grade-check-row-timing`` abuts two instances of the grade on their
 Liberty views at 800 ps, as in section Neighbour timing, and fails unless
 the row tolerates at least 25 ps of neighbour clock skew each way. The grade
-tolerates 65.2 ps with the eastern instance's clock later than the western
-one's, bound by eastbound hold at FF, and 81.4 ps with it earlier, bound by
+tolerates 63.6 ps with the eastern instance's clock later than the western
+one's, bound by eastbound hold at FF, and 77.5 ps with it earlier, bound by
 westbound hold at FF. The spine must deliver the clock to neighbours within
 these figures, less the chip's own uncertainty. Views of the layout of
 release 1.2 written at 800 ps tolerate only 15.8 ps with the eastern clock
@@ -790,3 +825,85 @@ must budget the drop of its own grid on top of it, as for the 1.125 GHz
 part. An SLVT cell leaks about ten times as much as its LVT twin at TT. The
 SLVT leakage is the sum, over the SLVT cells, of the leakage that the power
 check reports for each instance.
+
+Compact part
+------------
+
+The compact part, ``tonbridge_sbr_compact``, has the function, registers,
+latency, clock and port budgets of the 1.125 GHz part in an outline of 73.98
+by 147.96 um (Specification, section Compact part). A row of 32 instances at
+the pitch of 73.98 um is 2,367.36 um long, against 2,574.72 um. The part
+abuts only itself, so a row holds compact instances alone. Abutment, row
+configuration, latency, reset, scan and the port budgets are as in the
+sections above.
+
+Pins and supply
+~~~~~~~~~~~~~~~
+
+Every pin keeps the name, direction, edge, layer and order along its edge of
+the 1.125 GHz part, and every west pin has its east partner at the same
+offset and layer. The side pins lie on M4 and M6 from 52.0 to 128.0 um above
+the south edge, at the offsets of the 1.125 GHz part. The south edge is that
+of the 1.125 GHz part scaled by 73.98 / 80.46: the clock at 0.53 um, the
+sample buses from 21.47 to 51.61 um at 0.88 um, and the scan pins under
+eight columns of 9.25 um. The north outputs stand centred at 0.96 um. Pin
+Order gives the offsets of the 1.125 GHz part. ``make compact-check-pin-match``
+compares the order of every edge with that part's LEF.
+
+The M8 straps are those of section Power, at the same offsets from the south
+edge. The M9 straps keep their width and the first pair's place (VSS at 4.00
+um, VDD at 6.64 um), with five pairs at a pitch of 16.38 um, the last VDD
+strap at 72.16 um.
+
+Timing and power
+~~~~~~~~~~~~~~~~
+
+Two abutted compact instances on their Liberty views at 888 ps
+(``make compact-check-row-timing``) tolerate 60.5 ps of neighbour skew with
+the eastern clock later than the western one, bound by eastbound hold at
+FF, and 89.7 ps with it earlier, bound by westbound hold at FF. Every
+Liberty arc is within 1.3 ps of the part's own timing at the six points of
+section Model accuracy (worst ``north_sample[37]`` late rise at FF and twice
+the load, +1.22 ps). The power at the bench's sustained workload is 49.2 mW
+at TT, as in the 1.125 GHz part, and the static drop from the supply pins is
+1.00% on VDD and 0.95% on VSS. The figures come from sign-off and the own
+scripts on the second build of the part; those of release 1.4 are in runs,
+"Release 1.4".
+
+Views of the compact part
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make compact-views`` builds the views into ``build/compact/views``, and
+``make compact-update-views`` copies the LEF and the Liberty files to
+``views/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - view
+     - file
+     - name inside
+   * - LEF
+     - ``views/tonbridge_sbr_compact.lef``
+     - macro ``tonbridge_sbr_compact``
+   * - Liberty at SS, TT and FF
+     - ``views/tonbridge_sbr_compact_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - libraries ``tonbridge_sbr_compact_ss``, ``_tt`` and ``_ff``, cell
+       ``tonbridge_sbr_compact``, revision 1.4
+   * - GDS
+     - ``build/compact/views/tonbridge_sbr_compact.gds``
+     - ``tonbridge_sbr_compact``
+   * - gate netlist
+     - ``build/compact/views/tonbridge_sbr_compact.v``
+     - module ``tonbridge_sbr``
+   * - SPEF
+     - ``build/compact/views/tonbridge_sbr_compact_ss.spef`` and so on
+     - design ``tonbridge_sbr``
+   * - SDC
+     - ``build/compact/views/tonbridge_sbr_compact.sdc``
+     - ``func`` at 888 ps and ``shift`` at 10 ns, in plain numbers
+
+The netlist and the SPEF keep the module name of the design, so a chip that
+simulates or times the compact part at gate level binds the instance of
+``tonbridge_sbr_compact`` to the module ``tonbridge_sbr`` of that netlist.

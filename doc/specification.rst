@@ -963,6 +963,21 @@ to a buffer at the centre of the registers, which the clock tree stage
 finds from the placed registers, as in the 1.125 GHz part. The targets of
 section Clocking apply.
 
+Row, power and drop
+~~~~~~~~~~~~~~~~~~~
+
+A row of 32 compact instances at the pitch of 73.98 um is 2,367.36 um long.
+The neighbour paths and their budgets are those of the 1.125 GHz part, and
+two abutted compact instances must tolerate at least 25 ps of neighbour
+clock skew each way, as speed grade 1250 must.
+
+The workload does the same work as in the 1.125 GHz part, so the power is
+the same, about 49 mW at TT, 18 mW of it in the memories. The grid carries it
+from five M9 pairs on a narrower die, so the static drop stays within the 2%
+limit with more margin than in the 1.125 GHz part. Sign-off of the compact
+part (``power`` and ``ir``) gives 49.2 mW and 1.00% on VDD, 0.95% on VSS.
+Like every figure that involves the memories, these are estimates.
+
 Port drivers
 ~~~~~~~~~~~~
 

@@ -9,3 +9,8 @@ COMPACT_VIEWS_NAME := tonbridge_sbr_compact
 COMPACT_PIN_MATCH := order
 COMPACT_DESIGN := build/eco2/design.json
 $(eval $(call part,compact,COMPACT))
+
+# layout picture of the compact part's routed DEF for the README
+.PHONY: compact-picture
+compact-picture:
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(COMPACT_VIEWS_FLOW)/6_final.def doc/images/compact_routed.png

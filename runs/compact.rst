@@ -215,4 +215,4 @@ ps at each stage:
      - +39.5 / +8.4
    * - sign-off
      - +37.8 / +6.3
-     - @S2@
+     - +40.0 / +8.4

@@ -7,20 +7,91 @@ cycle, aligns the paths in two 64x64 register files, rebuilds the lower and
 upper subbands, equalises them with a 2x2 matrix of 7-tap FIRs whose cross
 taps adapt by sign-sign LMS across the row, and gives four 10-bit full-band
 samples every cycle. A configuration ring writes and reads taps, skews and
-modes, and reads back two 256x32 capture memories. There are two parts with
-the same function, outline and pins: the 1.125 GHz part (888 ps, 72 GS/s
-converters) and speed grade 1250 (800 ps, 80 GS/s converters).
+modes, and reads back two 256x32 capture memories. There are three parts with
+the same function and pin order: the 1.125 GHz part (888 ps, 72 GS/s
+converters, 80.46 x 160.92 um), speed grade 1250 (800 ps, 80 GS/s
+converters, the same outline and pins) and the compact part (888 ps, 73.98 x
+147.96 um, 15% less area).
 
+<img src="doc/images/compact_routed.png" alt="routed layout of the compact part" width="184">
 <img src="doc/images/grade_1250_routed.png" alt="routed layout of speed grade 1250" width="200">
 <img src="doc/images/routed.png" alt="routed layout of release 1.2" width="200">
 
-Routed layouts (80.46 x 160.92 um) of speed grade 1250 (left, `make
-grade-picture`) and of release 1.2, metal revision 2 (right, `make
+Routed layouts, shown at about one scale, of the compact part (left, 73.98 x 147.96 um,
+`make compact-picture`), of speed grade 1250 (middle, 80.46 x 160.92 um,
+`make grade-picture`) and of release 1.2, metal revision 2 (right, `make
 picture-routed`): pin bands outside the edges in the colour of their
 interface, registers in the same colours (FIR registers olive), macros dark
 grey with their pin edge in yellow, the clock trunk and first branches from
-the south-west pin in red, the 52 spare groups framed in lime and the eight
-metal revision cells in magenta.
+the south-west pin in red, the spare groups (50 in the compact part, 52 in
+the others) framed in lime and the eight metal revision cells in magenta.
+
+## Release 1.4
+
+Release 1.4 is commit @RELEASE@. It adds the compact part,
+`tonbridge_sbr_compact`: the function of metal revision 2 at 1.125 GHz in an
+outline of 73.98 x 147.96 um (10,946 um2), 15% less than the 12,948 um2 of
+the 1.125 GHz part, so that a row of 32 instances is 2,367 um long instead of
+2,575 um. It is built as base layers of its own by `make compact`
+(`OUTLINE=compact`, a section of its own in `flow/settings.tcl` and the
+folder `build/compact`) with the same flow scripts, which take the
+floorplan, pins, macro places, power grid, spare grid and clock trunk from
+the outline. `signoff/tonbridge_sbr_compact.toml` signs it off against the
+limits of the 1.125 GHz part with the outline goal at 11,000 um2
+(`signoff/tonbridge_sbr_compact.limits.toml`). Its views carry the cell name
+`tonbridge_sbr_compact`.
+
+The same release gives every output of speed grade 1250 a buffer of its
+own, which closes the grade's model-accuracy item of release 1.3, so the
+grade has new base layers with the pins of release 1.2 and Liberty views that
+state release 1.4. Releases 1.1 and 1.2 are built and judged from the same
+checkout, and their DEFs rebuild identical.
+
+The compact part closed in its first routed build, without an ECO: the
+placement-to-route offsets of the 1.125 GHz part held within 8 ps at every
+stage. Three things changed in the flow for it. The M9 pitch is derived from
+the width (16.38 um, five pairs), spare groups may take up to six rows to
+fit the narrower gaps under the east capture memory, and the south edge is
+laid out on the base part's width and scaled, because the own pin-order
+check of the first build found 14 south pins out of the base part's order.
+The record is in runs, "Compact part", and runs, "Release 1.4".
+
+@RELEASE_RUN@
+
+| target | limit | compact part, release 1.4 | speed grade 1250, release 1.4 | 1.125 GHz part, release 1.2 (`d6b3f4f`) | source | state |
+|---|---|---|---|---|---|---|
+| setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | slack >= 0 at 888 ps (800 ps for the grade) in func, 10 ns in shift | +40.0 ps, +4,029 ps | +7.7 ps, +4,052 ps | +35.0 ps, +4,063 ps | signoff slack | closed |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +8.4 ps (FF) | +6.3 ps (FF) | +11.1 ps | signoff slack | closed |
+| clock insertion at SS | <= 350 ps | 219.2 ps with the macro pins, 188.7 ps mean | 233.0 ps, 193.8 ps | 221.2 ps, 190.1 ps | own clock script | closed |
+| clock skew | <= 80 ps | 23.4 ps over the flops, 28.0 ps with the macro pins (SS) | 27.0 ps, 35.7 ps | 37.3 ps, 44.5 ps | own clock script | closed |
+| port registers from the mean arrival | within 30 ps at SS and FF | 10.5 ps (SS), 12.3 ps (FF) | 10.6 ps, 7.4 ps | 9.7 ps, 11.7 ps | own clock script | closed |
+| clock pin slew at TT | <= 60 ps | 29.6 ps | 26.3 ps | 28.7 ps | signoff clocks | closed |
+| port budgets (south 490, north 445, west and east 310 ps) | as the limits | in the SDC | in the SDC | in the SDC | signoff sdc | closed |
+| outline | height twice the width; compact at most 11,000 um2, the others 12,948 um2 | 73.98 x 147.96 um, 10,946.1 um2 | 80.46 x 160.92 um, 12,947.6 um2 | the same as the grade | signoff goals | closed |
+| starting utilization | the part's own setting | 63.7% (5,776.9 um2 of cells, 1,170.4 um2 of macros) | 53.8% | 53.6% against 54% | own floorplan script | closed |
+| pins | compact: names, directions, edges, layers and order of release 1.2's LEF; grade: every pin as there | 453 of 453 in order on every edge | 453 of 453 equal in name, direction, layer, offset and size | the reference | own pin-match script | closed |
+| placed cells | about 48,000 | 53,869 (49,855 synthesised) | 54,235 (49,855) | 53,828 (49,855) | own SLVT script, signoff size | closed |
+| utilization, routed | at most the part's ceiling (74% compact, 70% others) | 69.8% | 59.4% | 59.1% | own SLVT script | closed |
+| spare cells | about 1 to 2% of the placed cells, every register within about 15 um of a group | 800 (1.49%) in 50 groups, none used, farthest register 13.01 um | 832 (1.53%) in 52 groups, 13.72 um | 832 (1.55%), 37 used by revision 2 | own spares script | closed |
+| macro area | >= 1,170 um2 | 1,170.4 um2 | the same | the same | signoff goals | closed |
+| SLVT share | <= 35% of cells | 1.2% (672 cells) | 1.5% (802 cells) | 1.2% | own SLVT script | closed |
+| signal layers | M1 to M7, M8 and M9 for the grid | no signal above M7 | the same | the same | signoff routing | closed |
+| power at the workload, TT | none set | 49.2 mW (18.2 mW memories) | 54.9 mW at 1.25 GHz (20.2 mW) | 49.3 mW | signoff power | recorded |
+| static IR drop, each rail | <= 2% | 1.00% VDD, 0.95% VSS | 1.39%, 1.22% | 1.31%, 1.24% | signoff ir | closed |
+| DRC, LVS, routing | no marker | 0 router violations, DRC and LVS pass | the same | the same | signoff | closed |
+| pin match, west against east | same offset and layer | database and LEF pass | the same | the same | own pin-match script | closed |
+| Liberty at SS, TT, FF | each port arc within 10 ps at six points | every arc within 1.22 ps | every arc within 1.26 ps | within 1.29 ps | own model-accuracy script | closed |
+| neighbour clock skew of two abutted instances | at least 25 ps each way | -89.7 to +60.5 ps at 888 ps | -77.5 to +63.6 ps at 800 ps | -94.3 to +72.4 ps | own row-timing script | closed |
+| scan | eight chains, every flop | 8 chains of 386 or 387, every bit shifted | the same | the same | own scan script | closed |
+| no unknown control output after reset | Icarus, four-state | pass on the patched RTL | pass | pass | own reset script | closed |
+| throughput, latency | 4 samples per cycle, <= 15 cycles | 4, 12 | 4, 12 | 4, 12 | bench, row test | closed |
+| bit exact against the model, coverage, mutants, equivalence | as signoff's bars | pass | pass | pass | signoff | closed |
+| CI time | aim 20 minutes | 890 s at `50d33a7`, four lanes side by side | | 1,252 s at release 1.3 | `.ci/run` | closed |
+
+The figures that involve the macros rest on their typical-only Liberty with a
+10% derate, and the power and drop add the specification's SRAM figures to
+the Liberty's, so they are estimates. The design is one flat hardened level,
+so there is no flat timing across a hierarchy.
 
 ## Release 1.3
 
@@ -121,11 +192,16 @@ routed netlist, SPEF for each corner and a stand-alone SDC for `func` and
 `build/grade_1250/views` under names of their own (`tonbridge_sbr_1250.lef`,
 `tonbridge_sbr_1250_ss.lib` and so on, libraries `tonbridge_sbr_1250_<corner>`),
 with the cell name `tonbridge_sbr`, and its LEF and Liberty files are committed
-under `views/` as well. The pin order, the same for both parts, is in
-`doc/pin_order.rst` (`make pin-order`), and the integration notes in
-`doc/integration.rst` give the pitch, the clock, the neighbour timing, the
-supply straps, reset, scan, power and the SRAM power figures, with a section
-on the grade.
+under `views/` as well. `make compact-views` writes the views of the compact
+part to `build/compact/views` (`tonbridge_sbr_compact.lef`,
+`tonbridge_sbr_compact_ss.lib` and so on) with the cell name
+`tonbridge_sbr_compact`, and its LEF and Liberty files are committed under
+`views/`. The Liberty files of the grade and the compact part state
+`revision : "1.4"`. The pin order of the 1.125 GHz part and the grade is in
+`doc/pin_order.rst` (`make pin-order`); the compact part keeps its order with
+offsets of its own. The integration notes in `doc/integration.rst` give the
+pitch, the clock, the neighbour timing, the supply straps, reset, scan, power
+and the SRAM power figures, with sections on the grade and the compact part.
 
 ## Build and test
 
@@ -151,7 +227,13 @@ already checks, and the reset and scan simulations of the grade and the
 compact part, whose RTL is revision 2's and whose chains are built by the
 same scripts as the 1.125 GHz part's. Routing, sign-off and the own checks on
 routed layouts take hours and run in `make signoff`.
-@CI_TIME@
+On a clean clone of `50d33a7` with an empty HOME, `.ci/run` passed 15 of 15
+in 890 s, while a sign-off run and own checks of the development build ran
+beside it. The lanes took 237 s (function), 888 s (base: flow 665 s, reset
+9 s, scan 173 s, early 41 s), 477 s (grade: flow 443 s, early 34 s) and
+614 s (compact: flow and floorplan checks 579 s, early 35 s), so the base
+lane sets the time. At release 1.3 the same steps, one after another, took
+1,252 s.
 
 | target | does |
 |---|---|
@@ -164,10 +246,12 @@ routed layouts take hours and run in `make signoff`.
 | `make views` | the hand-off views of revision 2 in `build/views`; `make update-views` copies the LEF and Liberty to `views/` |
 | `make grade` | speed grade 1250 from synthesis to GDS in `build/grade_1250` (`make GRADE=1250 STAGE` runs one stage); `make grade-place` stops after placement |
 | `make grade-views` | the grade's hand-off views in `build/grade_1250/views`; `make grade-update-views` copies its LEF and Liberty to `views/` |
-| `make signoff` | everything from a clean checkout to both metal revisions, the grade and the views of both parts, then `signoff run` on `signoff/tonbridge_sbr.toml` (revision 1), `signoff/tonbridge_sbr_revision_2.toml` (revision 2) and `signoff/tonbridge_sbr_1250.toml` (the grade), and the own checks on revision 2 and on the grade (`SIGNOFF_ARGS=--record` records the figures) |
-| `make own-checks`, `make grade-own-checks` | the own scripts with their negative tests, on revision 2 and on the grade |
+| `make compact` | the compact part from synthesis to GDS in `build/compact` (`make OUTLINE=compact STAGE` runs one stage); `make compact-place` stops after placement |
+| `make compact-views` | the compact part's hand-off views in `build/compact/views`; `make compact-update-views` copies its LEF and Liberty to `views/` |
+| `make signoff` | everything from a clean checkout to both metal revisions, the grade, the compact part and the views of every part, then `signoff run` on `signoff/tonbridge_sbr.toml` (revision 1), `signoff/tonbridge_sbr_revision_2.toml` (revision 2), `signoff/tonbridge_sbr_1250.toml` (the grade) and `signoff/tonbridge_sbr_compact.toml` (the compact part), each as soon as its part is built, and the own checks on revision 2, the grade and the compact part (`SIGNOFF_ARGS=--record` records the figures) |
+| `make own-checks`, `make grade-own-checks`, `make compact-own-checks` | the own scripts with their negative tests, on revision 2, the grade and the compact part |
 | `make pin-order` | the pin table |
-| `make picture-routed`, `make grade-picture`, `make picture-nets` | the layout pictures above, and the picture of revision 2's new wires in the run record |
+| `make picture-routed`, `make grade-picture`, `make compact-picture`, `make picture-nets` | the layout pictures above, and the picture of revision 2's new wires in the run record |
 | `tests/row/run.sh` | the row test (`ROW_REVISION=2` for revision 2) |
 | `python3 model/gen_cases.py` | the bench cases, for the RTL's `TAPS` (`--revision 2` for revision 2) |
 
@@ -232,31 +316,43 @@ records are in `runs/`.
 - `check_spares` and `check_scan` must be told which spares a metal revision
   uses; they read the list that the ECO stage writes. Their mix and keep-out
   sizes are written in both the placement script and the check, which fails
-  if they drift apart.- Speed grade 1250 keeps less margin than the 1.125 GHz part: +10.4 ps of
-  setup at SS and +5.7 ps of hold at FF, against +35.0 and +11.1 ps. The
-  limiting paths are the capture read-back into `east_ring_data` and the
-  matrix FIR's product registers, and hold is limited by the memories' write
-  data.
+  if they drift apart.
+- Speed grade 1250 keeps less margin than the 1.125 GHz part: @GRADE_MARGIN@.
+  The limiting setup path is the capture read-back into `east_ring_data`,
+  and hold is limited by the memories' write data.
 - The grade's SLVT flop step runs before the last incremental route of the
   global route stage. The repairs there reach their 10 ps margin, the
   incremental routes of the repaired nets then take about 12 ps back, and
-  the step finds no path under the margin, so it swapped flops only after
-  the clock tree (five).
-- The grade's section of `flow/settings.tcl` counts in the hash of every
-  stage of the grade, so a change of any grade setting rebuilds the grade
-  from synthesis.
-- Both parts carry the cell name `tonbridge_sbr`, so a chip links the views
-  of one part only; no check covers a row that mixes the two parts.
+  the step finds no path under the margin, so it swaps flops only after the
+  clock tree.
+- The grade's and the compact part's sections of `flow/settings.tcl` count
+  in the hash of every stage of their part, so a change of any of their
+  settings rebuilds the part from synthesis.
+- The grade carries the cell name `tonbridge_sbr`, as the 1.125 GHz part
+  does, so a chip links the views of one of the two only; no check covers a
+  row that mixes them. The compact part has a cell name of its own, but its
+  netlist and SPEF keep the module `tonbridge_sbr`.
 - The share of the multipliers in the cells quoted in the specification's
   section on the grade (56%, and 79% with the FIR sums) comes from a scratch
   synthesis with the hierarchy kept, which make does not run.
 - The first measurement of the grade timed the release 1.2 layout on
   global-route parasitics in a scratch session without the routing stage's
   trunk guides; its placement and global-route offsets are indicative.
-- The grade's Liberty misses the 10 ps model accuracy on one output,
-  `east_sign_valid[0]`, at half and twice the loads (up to 28.4 ps at SS;
-  open in `signoff/pending`). The clock tree stage's port buffer of
-  `north_valid` was inserted on the whole net and also feeds the path to
-  `east_sign_valid[0]`, so the two ports share a driver. Giving each port
-  buffer its pin alone would mend it, but changes the grade's layout, and it
-  was not tried in this release.
+- The frozen base layers of the 1.125 GHz part keep three outputs whose port
+  buffer's net also feeds other logic (`west_total_tap[2]`,
+  `west_total_tap[3]` and `west_total_valid`); the part's own model-accuracy
+  check passes on them at half and twice the loads.
+- The area measurement credits each combinational cell to the unit of the
+  first named register it feeds, because the netlist is flat, so the density
+  by unit is an estimate.
+- The compact part's south pins are the 1.125 GHz part's scaled to the
+  width, so the sample buses stand 0.88 um apart instead of 0.96 um, and the
+  offsets are not those of Pin Order, which lists the 1.125 GHz part.
+- Global routing of the compact part overflowed nowhere and therefore wrote
+  no congestion map; the density map of the area report stands in for it.
+- The views' GDS top cell is renamed to `tonbridge_sbr_compact` by the make
+  step that copies it, and no check reads it back.
+- The release that the Liberty states (`revision : "1.4"`) is a setting of
+  `flow/settings.tcl`, which a later release must change by hand.
+- The CI time was measured while a sign-off run and own checks of the
+  development build ran on the same machine.
