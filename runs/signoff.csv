@@ -15,18 +15,32 @@ tonbridge_sbr,timed_endpoints,16202
 tonbridge_sbr,wire_length_um,255796
 tonbridge_sbr_1250,bench_latency_cycles,12
 tonbridge_sbr_1250,bench_output_samples_per_cycle,4
-tonbridge_sbr_1250,cell_area_um2,6426.44
+tonbridge_sbr_1250,cell_area_um2,6427.14
 tonbridge_sbr_1250,core_area_um2,12904.2
 tonbridge_sbr_1250,die_area_um2,12947.6
 tonbridge_sbr_1250,excepted_endpoints,0
 tonbridge_sbr_1250,exceptions,1
-tonbridge_sbr_1250,hold_slack_ns,0.00573
+tonbridge_sbr_1250,hold_slack_ns,0.006281
 tonbridge_sbr_1250,period_ns,0.8
-tonbridge_sbr_1250,power_mw,54.857
-tonbridge_sbr_1250,setup_slack_ns,0.01043
+tonbridge_sbr_1250,power_mw,54.8575
+tonbridge_sbr_1250,setup_slack_ns,0.007723
 tonbridge_sbr_1250,synth_cells,49855
 tonbridge_sbr_1250,timed_endpoints,16207
-tonbridge_sbr_1250,wire_length_um,251763
+tonbridge_sbr_1250,wire_length_um,251636
+tonbridge_sbr_compact,bench_latency_cycles,12
+tonbridge_sbr_compact,bench_output_samples_per_cycle,4
+tonbridge_sbr_compact,cell_area_um2,6386.91
+tonbridge_sbr_compact,core_area_um2,10906.1
+tonbridge_sbr_compact,die_area_um2,10946.1
+tonbridge_sbr_compact,excepted_endpoints,0
+tonbridge_sbr_compact,exceptions,1
+tonbridge_sbr_compact,hold_slack_ns,0.008434
+tonbridge_sbr_compact,period_ns,0.888
+tonbridge_sbr_compact,power_mw,49.2056
+tonbridge_sbr_compact,setup_slack_ns,0.039951
+tonbridge_sbr_compact,synth_cells,49855
+tonbridge_sbr_compact,timed_endpoints,16207
+tonbridge_sbr_compact,wire_length_um,244976
 tonbridge_sbr_revision_2,bench_latency_cycles,12
 tonbridge_sbr_revision_2,bench_output_samples_per_cycle,4
 tonbridge_sbr_revision_2,cell_area_um2,6382.96
