@@ -475,7 +475,7 @@ the routed layouts of release 1.3 and the first synthesis of the part.
        1.2, its Liberty names release 1.4 in its ``revision`` attribute,
        and Integration lists what changed against release 1.3.
      - sign-off ``slack`` and ``rebuilt`` of the grade, and its own
-       model-accuracy check (@C1@)
+       model-accuracy check (+7.7 ps setup, +6.3 ps hold, ``rebuilt`` passes; every arc within 1.26 ps)
    * - C2
      - CI would take about 27 minutes against its aim of 20 (1,252 s at
        release 1.3, plus about 390 s for the compact part's steps).
@@ -483,7 +483,7 @@ the routed layouts of release 1.3 and the first synthesis of the part.
      - The three flows through placement and the function checks run side
        by side. The compact part's design and bench are revision 2's, which
        CI already checks, so only its layout steps are added.
-     - a clean CI run, timed per step (@C2@)
+     - a clean CI run, timed per step (15 of 15 in 890 s at ``50d33a7``)
    * - C3
      - At the 18 um M9 pitch and offsets of the 1.125 GHz part only four
        strap pairs fit in 73.98 um, and the east 12.5 um, with the east
@@ -492,7 +492,7 @@ the routed layouts of release 1.3 and the first synthesis of the part.
      - serious
      - The M9 pitch is derived from the width (16.38 um), so five pairs fit
        with the last as near the east edge as in the 1.125 GHz part.
-     - sign-off ``ir`` of the compact part (@C3@)
+     - sign-off ``ir`` of the compact part (1.00% VDD, 0.95% VSS)
    * - C4
      - The first synthesis fills 63.4% of the core, and the floorplan check
        compares with a fixed 54%, so the CI floorplan check would fail.
@@ -501,7 +501,7 @@ the routed layouts of release 1.3 and the first synthesis of the part.
        (63.7%, from the first synthesis of revision 2), and the check reads
        the setting.
      - the floorplan check on the compact part with its negative test
-       (@C4@)
+       (pass at 63.7%; its off-target case fails)
    * - C5
      - About 5,970 um2 of movable cells in about 8,990 um2 of free rows give
        a density of 0.66, above the 0.64 of the 1.125 GHz part, and routed
@@ -509,7 +509,7 @@ the routed layouts of release 1.3 and the first synthesis of the part.
      - minor
      - The placement density (0.66) and the placed-utilization ceiling
        (74%) are set from the part's own figures.
-     - the compact part's placement record (runs, "Compact part") (@C5@)
+     - the compact part's placement record (runs, "Compact part") (density 0.68 at placement, 69.8% routed)
    * - C6
      - The testbench, the sign-off and the row script use the module
        ``tonbridge_sbr``.
@@ -517,11 +517,11 @@ the routed layouts of release 1.3 and the first synthesis of the part.
      - The views' cell name is given when they are written, and the row
        and model-accuracy scripts read it from the same setting
        (``view_cell``).
-     - row timing and model accuracy on the compact part's views (@C6@)
+     - row timing and model accuracy on the compact part's views (-89.7 to +60.5 ps; every arc within 1.22 ps)
    * - C7
      - The 1.125 GHz part gives ``east_sign_valid[0]`` a buffer of its own
        beside its pin, and its views are within 1.29 ps at half and twice
        the loads.
      - minor
      - None needed. Its base layers are frozen and rebuild identical.
-     - the 1.125 GHz part's own model-accuracy check (@C7@)
+     - the 1.125 GHz part's own model-accuracy check (every arc within 1.29 ps in release 1.4)

@@ -720,7 +720,7 @@ section Port drivers). Against release 1.3 (commit ``77ad954``, whose grade
      - every arc within 1.3 ps
    * - setup at SS (func) and hold at FF
      - +10.4 ps and +5.7 ps
-     - @GRADE_SLACK@
+     - +7.7 ps and +6.3 ps
    * - neighbour skew tolerated
      - -81.4 to +65.2 ps
      - -77.5 to +63.6 ps
@@ -867,8 +867,7 @@ section Model accuracy (worst ``north_sample[37]`` late rise at FF and twice
 the load, +1.22 ps). The power at the bench's sustained workload is 49.2 mW
 at TT, as in the 1.125 GHz part, and the static drop from the supply pins is
 1.00% on VDD and 0.95% on VSS. The figures come from sign-off and the own
-scripts on the second build of the part; those of release 1.4 are in runs,
-"Release 1.4".
+scripts in the build of release 1.4 (runs, "Release 1.4").
 
 Views of the compact part
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -289,3 +289,33 @@ ideal.
      - 0
      - 53,737
      - 10,946
+   * - Compact part, second build: the south edge laid out on the base width and scaled
+     - ``50d33a7``
+     - GDS, views, sign-off: every check passes but ``rebuilt`` and ``record``; own scripts pass
+     - +40.0
+     - 0
+     - +8.4
+     - 0 (M2 42.0%, M3 56.9%)
+     - 0
+     - 53,869
+     - 10,946
+   * - Speed grade 1250, development build of release 1.4: an output buffer of its own on every output
+     - ``9a4814e``
+     - GDS, views, sign-off passes; own scripts pass, model accuracy within 1.26 ps
+     - +7.7
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 54,235
+     - 12,948
+   * - Release 1.4, clean clone: the 1.125 GHz part, speed grade 1250 and the compact part side by side
+     - ``96a58d3`` (flow and views), sign-off at ``c6d6ad8``
+     - GDS of every layout, views of every part, SIGNOFF PASS for the four configurations, own scripts pass
+     - +40.0 (compact), +7.7 (grade), +35.0 (part)
+     - 0
+     - +8.4 (compact), +6.3 (grade), +11.1 (part)
+     - 0
+     - 0
+     - 53,869 (compact), 54,235 (grade), 53,828 (part)
+     - 10,946 (compact), 12,948

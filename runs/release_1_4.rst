@@ -36,7 +36,7 @@ were built, with the own checks of its part after it. Stage times:
      - 1,711
      - 1,808
 
-The ECO stage of metal revision 1 took 1,300 s and that of revision 2 331 s. @RUN_TIMES@
+The ECO stage of metal revision 1 took 1,300 s and that of revision 2 331 s. The whole run took 5,861 s (98 minutes), against about 114 minutes for two parts at release 1.3, because each part's sign-off and own checks overlapped the ECO stages of the base layers.
 
 The DEF of the base layers is identical to that of release 1.3 (and so to
 release 1.2's), and so are the DEFs of metal revisions 1 and 2. The DEFs of the grade and the compact part are
@@ -45,7 +45,24 @@ were written, so ``rebuilt`` passed on the first run.
 
 .. code-block:: text
 
-@VERDICTS@
+   SIGNOFF PASS tonbridge_sbr_1250: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS tonbridge_sbr_compact: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS tonbridge_sbr: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS tonbridge_sbr_revision_2: 30 passed; not applicable: antenna, levels, faults, record
+   tonbridge_sbr: pass
+   tonbridge_sbr_revision_2: pass
+   tonbridge_sbr_1250: pass
+   tonbridge_sbr_compact: pass
+   SIGNOFF PASS tonbridge_sbr_1250: 30 passed; not applicable: frozen, antenna, levels, faults       (--release, at c6d6ad8)
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS tonbridge_sbr_compact: 30 passed; not applicable: frozen, antenna, levels, faults    (--release, at c6d6ad8)
+   PASS  record       16 of 16 items passed, 0 s
+
+The four lines after the first four are make's summary, each configuration with the own
+checks of its part. make ended with status 0. The recorded figures were
+committed in ``c6d6ad8``, which changes no file that a flow stage reads, and
+the release bars of the grade and the compact part were then run on the same
+build.
 
 The own scripts on the compact part, from the same run:
 

@@ -28,7 +28,7 @@ the others) framed in lime and the eight metal revision cells in magenta.
 
 ## Release 1.4
 
-Release 1.4 is commit @RELEASE@. It adds the compact part,
+Release 1.4 is commit `c6d6ad8` (flow and views of `96a58d3`; later commits change documents only). It adds the compact part,
 `tonbridge_sbr_compact`: the function of metal revision 2 at 1.125 GHz in an
 outline of 73.98 x 147.96 um (10,946 um2), 15% less than the 12,948 um2 of
 the 1.125 GHz part, so that a row of 32 instances is 2,367 um long instead of
@@ -56,7 +56,20 @@ laid out on the base part's width and scaled, because the own pin-order
 check of the first build found 14 south pins out of the base part's order.
 The record is in runs, "Compact part", and runs, "Release 1.4".
 
-@RELEASE_RUN@
+`make -j3 signoff SIGNOFF_ARGS=--record` on a clean clone of `96a58d3`
+rebuilt the 1.125 GHz part (base layers, metal revisions 1 and 2), the grade
+and the compact part side by side in 98 minutes on 8 threads a session, with
+the views of every part. The DEFs of the base layers and of both metal
+revisions are identical to release 1.3's (and 1.2's). It gave SIGNOFF PASS for
+all four configurations: `signoff/tonbridge_sbr.toml` (revision 1, 29
+passed), `signoff/tonbridge_sbr_revision_2.toml` (30 passed),
+`signoff/tonbridge_sbr_1250.toml` (29 passed) and
+`signoff/tonbridge_sbr_compact.toml` (29 passed). Every own script and
+negative test passed on revision 2, the grade and the compact part, and make
+ended with status 0. The recorded figures were committed in `c6d6ad8`, and
+`signoff run --release` on the same build gave SIGNOFF PASS for the grade
+and for the compact part (30 passed each, record 16 of 16). Nothing stands
+in `signoff/pending`: the compact part and speed grade 1250 are signed off.
 
 | target | limit | compact part, release 1.4 | speed grade 1250, release 1.4 | 1.125 GHz part, release 1.2 (`d6b3f4f`) | source | state |
 |---|---|---|---|---|---|---|
@@ -72,7 +85,7 @@ The record is in runs, "Compact part", and runs, "Release 1.4".
 | pins | compact: names, directions, edges, layers and order of release 1.2's LEF; grade: every pin as there | 453 of 453 in order on every edge | 453 of 453 equal in name, direction, layer, offset and size | the reference | own pin-match script | closed |
 | placed cells | about 48,000 | 53,869 (49,855 synthesised) | 54,235 (49,855) | 53,828 (49,855) | own SLVT script, signoff size | closed |
 | utilization, routed | at most the part's ceiling (74% compact, 70% others) | 69.8% | 59.4% | 59.1% | own SLVT script | closed |
-| spare cells | about 1 to 2% of the placed cells, every register within about 15 um of a group | 800 (1.49%) in 50 groups, none used, farthest register 13.01 um | 832 (1.53%) in 52 groups, 13.72 um | 832 (1.55%), 37 used by revision 2 | own spares script | closed |
+| spare cells | about 1 to 2% of the placed cells, every register within about 15 um of a group | 800 (1.49%) in 50 groups, none used, farthest register 12.64 um | 832 (1.53%) in 52 groups, 13.72 um | 832 (1.55%), 37 used by revision 2 | own spares script | closed |
 | macro area | >= 1,170 um2 | 1,170.4 um2 | the same | the same | signoff goals | closed |
 | SLVT share | <= 35% of cells | 1.2% (672 cells) | 1.5% (802 cells) | 1.2% | own SLVT script | closed |
 | signal layers | M1 to M7, M8 and M9 for the grid | no signal above M7 | the same | the same | signoff routing | closed |
@@ -255,9 +268,9 @@ lane sets the time. At release 1.3 the same steps, one after another, took
 | `tests/row/run.sh` | the row test (`ROW_REVISION=2` for revision 2) |
 | `python3 model/gen_cases.py` | the bench cases, for the RTL's `TAPS` (`--revision 2` for revision 2) |
 
-A whole `make -j2 signoff` takes about 114 minutes on 8 threads a session, with
-the 1.125 GHz part and the grade built side by side, 25 minutes of it in the
-ECO stage of revision 1.
+A whole `make -j3 signoff` took 98 minutes on 8 threads a session for release
+1.4, with the 1.125 GHz part, the grade and the compact part built side by
+side, 22 minutes of it in the ECO stage of revision 1.
 
 Tools: the machine's `signoff` command, which is the project's sign-off (only
 SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD and OpenSTA,
@@ -317,7 +330,7 @@ records are in `runs/`.
   uses; they read the list that the ECO stage writes. Their mix and keep-out
   sizes are written in both the placement script and the check, which fails
   if they drift apart.
-- Speed grade 1250 keeps less margin than the 1.125 GHz part: @GRADE_MARGIN@.
+- Speed grade 1250 keeps less margin than the 1.125 GHz part: +7.7 ps of setup at SS and +6.3 ps of hold at FF, against +35.0 and +11.1 ps.
   The limiting setup path is the capture read-back into `east_ring_data`,
   and hold is limited by the memories' write data.
 - The grade's SLVT flop step runs before the last incremental route of the
