@@ -483,7 +483,7 @@ the routed layouts of release 1.3 and the first synthesis of the part.
      - The three flows through placement and the function checks run side
        by side. The compact part's design and bench are revision 2's, which
        CI already checks, so only its layout steps are added.
-     - a clean CI run, timed per step (15 of 15 in 890 s at ``50d33a7``)
+     - a clean CI run, timed per step (15 of 15 in 697 s at ``c843e06``)
    * - C3
      - At the 18 um M9 pitch and offsets of the 1.125 GHz part only four
        strap pairs fit in 73.98 um, and the east 12.5 um, with the east

@@ -929,9 +929,10 @@ the 1.125 GHz part.
 Placement
 ~~~~~~~~~
 
-At placement the part has 6,168.8 um2 of cells in 9,085.5 um2 of free rows, a
-density of 0.68, so global placement runs at a target density of 0.66 against
-0.64 in the 1.125 GHz part. From synthesis to routing the cells of the
+About 6,080 um2 of movable cells stand in 9,085.5 um2 of free rows, so global
+placement runs at a target density of 0.66 against 0.64 in the 1.125 GHz
+part. The placed part holds 6,175.9 um2 of cells there, spares included, a
+density of 0.68. From synthesis to routing the cells of the
 1.125 GHz part grew from 5,744.8 to 6,383.0 um2 (11.1%), 5.5 points of its
 core. The same growth takes the compact part to about 70% of its core, at
 the 1.125 GHz part's ceiling of 70%, so the compact part's placed

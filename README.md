@@ -99,7 +99,7 @@ in `signoff/pending`: the compact part and speed grade 1250 are signed off.
 | no unknown control output after reset | Icarus, four-state | pass on the patched RTL | pass | pass | own reset script | closed |
 | throughput, latency | 4 samples per cycle, <= 15 cycles | 4, 12 | 4, 12 | 4, 12 | bench, row test | closed |
 | bit exact against the model, coverage, mutants, equivalence | as signoff's bars | pass | pass | pass | signoff | closed |
-| CI time | aim 20 minutes | 890 s at `50d33a7`, four lanes side by side | | 1,252 s at release 1.3 | `.ci/run` | closed |
+| CI time | aim 20 minutes | 697 s at `c843e06`, four lanes side by side | | 1,252 s at release 1.3 | `.ci/run` | closed |
 
 The figures that involve the macros rest on their typical-only Liberty with a
 10% derate, and the power and drop add the specification's SRAM figures to
@@ -240,13 +240,14 @@ already checks, and the reset and scan simulations of the grade and the
 compact part, whose RTL is revision 2's and whose chains are built by the
 same scripts as the 1.125 GHz part's. Routing, sign-off and the own checks on
 routed layouts take hours and run in `make signoff`.
-On a clean clone of `50d33a7` with an empty HOME, `.ci/run` passed 15 of 15
-in 890 s, while a sign-off run and own checks of the development build ran
-beside it. The lanes took 237 s (function), 888 s (base: flow 665 s, reset
-9 s, scan 173 s, early 41 s), 477 s (grade: flow 443 s, early 34 s) and
-614 s (compact: flow and floorplan checks 579 s, early 35 s), so the base
-lane sets the time. At release 1.3 the same steps, one after another, took
-1,252 s.
+On a clean clone of `c843e06` with an empty HOME and nothing else running,
+`.ci/run` passed 15 of 15 in 697 s. The lanes took 153 s (function: cases 7,
+model 13, function 65, revision 2 12, grade 12, row 44), 694 s (base: flow
+516, reset 8, scan 137, early 33), 346 s (grade: flow 314, early 32) and
+495 s (compact: flow and floorplan checks 464, early 31), so the base lane
+sets the time. An earlier clean run of `50d33a7`, beside a sign-off run of
+the development build, took 890 s. At release 1.3 the same steps, one after
+another, took 1,252 s.
 
 | target | does |
 |---|---|
@@ -367,5 +368,5 @@ records are in `runs/`.
   step that copies it, and no check reads it back.
 - The release that the Liberty states (`revision : "1.4"`) is a setting of
   `flow/settings.tcl`, which a later release must change by hand.
-- The CI time was measured while a sign-off run and own checks of the
-  development build ran on the same machine.
+- CI's lanes share the machine's 15 cores: three flows of 8 threads and
+  sign-off runs of 4 run at once, so each step takes longer than alone.
