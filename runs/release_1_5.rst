@@ -239,3 +239,70 @@ figures were in the clone's ``runs/signoff.csv``:
 
 The recorded rows of ``runs/signoff.csv`` were copied from the clone to the
 repository unchanged.
+
+Scan chain polarity
+-------------------
+
+``make kit && make -j4 signoff`` ran on 2026-12-26 in the repository at
+``0c107fd`` (the flow and views of ``c6d3156``; only documents were being
+edited), with an empty build folder and 8 threads a session, to read the
+chains of every part's final netlist. It took 2 h 0 min and ended with
+status 2. The final DEFs of the base
+layers (``27e7ad2976fdc771c8b771fdb9fd3154``), of metal revision 1
+(``66021e2696de0a761f7aaffa8c7a57b5``), of metal revision 2
+(``bda5a0c40c654e111731d8872bbac956``) and of the grade
+(``ef3c6bb5410f1335614c8a2775befc7f``) have the MD5s of release 1.5 above,
+and sign-off passed on them:
+
+.. code-block:: text
+
+   SIGNOFF PASS tonbridge_sbr_1250: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS tonbridge_sbr: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS tonbridge_sbr_revision_2: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF FAIL tonbridge_sbr_compact (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults
+
+The compact part did not repeat its release build. Up to global routing its
+stage reports read as the release build's (runs, "Power recovery of the
+compact part", section Second release build): the same swaps (4,789
+XOR2x2, 714 XNOR2x2, 31,246 others, 1,270 cells kept), 1,886 hold buffers,
+setup +1.4 ps after the tree's repair with 30.3 ps of skew and 259.7 ps of
+insertion, -26.5 ps at global route and +2.1 ps after its repair. After
+detailed routing (no violation) setup read -1.6 ps at SS instead of -2.8 ps,
+and the final stage swapped back 15 cells to +21.2 ps (release: +19.2 ps)
+and hold +6.9 ps at FF (release: +6.2 ps). The final DEF has the MD5
+``298e2b98f3c624b61bfee1fcf13f0f20``, not release 1.5's
+``bb03ecae9da9119709b786f58c92df63``, and the Liberty views built from it
+differ from the committed ones (``rebuilt``: 1,029 entries at FF, 1,155 at
+SS, 1,088 at TT; the LEF is equal). Sign-off's figures of this build:
+setup +21.2 ps, hold +6.9 ps, ``logic_power_mw`` 26.934 and ``power_mw``
+45.183; every other item and every own script of the compact part passed.
+The detailed route stage run again alone from this build's global route,
+with 8 threads, gave the same DEF (``298e2b98...``, 2,370 s), so the flow
+repeats itself on this machine; why it differs from the release build,
+whose databases are gone, was not found.
+
+The chains of each final netlist were traced from ``scan_in[i]`` with the
+netlist parser and chain tracer of ``scripts/check_scan.py``, called from a
+Python session that is not kept, once following buffers and inverters and
+once following buffers alone. Every chain reached its ``scan_out[i]`` both
+times, so no chain passes an inverter, and each flop's QN inverts its scan
+input:
+
+.. code-block:: text
+
+   part (netlist)                                lengths of chains 0 to 7           chains that invert
+   base layers (build/flow/6_final.v)            386 386 386 387 386 386 386 386    3
+   metal revision 1 (build/eco/6_final.v)        386 386 386 387 386 386 386 386    3
+   metal revision 2 (build/eco2/6_final.v)       386 386 386 387 387 386 386 386    3 4
+   speed grade 1250 (build/grade_1250/flow/...)  386 387 386 386 386 387 386 386    1 5
+   compact part (build/compact/flow/6_final.v)   387 387 387 387 386 387 387 387    0 1 2 3 5 6 7
+
+The chains are stitched after placement, and the compact part's release
+build reported the same lengths (section Compact part above). The lengths
+of revisions 1 and 2 equal those of the release builds of releases 1.1 and
+1.2. The record of the grade's release build did not keep its line; the own
+scan check of this build gave:
+
+.. code-block:: text
+
+   check_scan: pass (build/grade_1250/flow/6_final.v: 3090 scan flops, 7 clock gates, chains 386 387 386 386 386 387 386 386; 483 shift cycles simulated, 782 bits checked; scan_en changed twice, each between edges 10000 ps apart)

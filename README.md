@@ -55,6 +55,20 @@ build gave SIGNOFF PASS (30 passed, record 17 of 17). The recorded figures
 are committed in `runs/signoff.csv`.
 Nothing stands in `signoff/pending`: the compact part's power goal is met.
 
+Open: the compact part of release 1.5 did not rebuild on 2026-12-26.
+`make kit && make -j4 signoff` at `0c107fd` (the flow and views of
+`c6d3156`) with an empty build folder gave the release's DEFs for the base
+layers, both metal revisions and the grade, and SIGNOFF PASS for their
+three configurations, but a different compact DEF (MD5
+`298e2b98f3c624b61bfee1fcf13f0f20`): its stage reports equal the release
+build's up to global routing and differ after detailed routing, and
+sign-off gave SIGNOFF FAIL for `tonbridge_sbr_compact` on `rebuilt` alone,
+because the Liberty views built from it differ from the committed ones
+(runs, "Release 1.5", section Scan chain polarity). Detailed routing run
+again from the same global route gave the same DEF, so the flow repeats
+itself on this machine; the cause of the difference was not found. The
+committed views and the figures above remain those of the release build.
+
 | logic power at the workload, TT (mW) | release 1.4 (`c6d6ad8`) | release 1.5 (`c6d3156`) | change |
 |---|---|---|---|
 | combinational | 21.18 | 18.82 | -2.36 |
@@ -497,3 +511,11 @@ records are in `runs/`.
   own estimate only for the XOR2xp5 cells and the clock buffers. Sign-off
   measured the four ideas that the release applies together, so the share
   of the clock gates and of the RVT cells in the saving is not separated.
+- The compact part's detailed routing on 2026-12-26 did not repeat the
+  release build's (see Release 1.5 above), so a build of the release's
+  flow today fails sign-off's `rebuilt` check for that part.
+- `make -j4 signoff` on an empty build folder stopped at its start on
+  2026-12-26 (`cp: cannot create regular file ... File exists` in
+  `build/kit`): the top make and the sub-makes of the grade and the compact
+  part unpack the kit's libraries at once. `make kit` first avoids it, as
+  CI does; the Makefile was not changed.
