@@ -21,7 +21,7 @@ The macro is 80.46 um wide and 160.92 um tall, and the instances of a row
 stand at a pitch of 80.46 um with the same orientation, so a row is
 2,574.72 um long. Every west pin has its ``east_`` partner at the same offset
 and on the same layer, so the east pins of one instance meet the west pins of
-the next without routing. The side pins lie on M4 and M6 between 52 and 125
+the next without routing. The side pins lie on M4 and M6 between 52 and 128
 um above the south edge, in the order overlap, ring, sign, gradient and
 total. The south edge carries the converter samples, the clock, the reset and
 the scan ports on M7, and the north edge the output samples. Pin Order lists
@@ -247,12 +247,41 @@ row.
 
 The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]`` with
 ``scan_en`` on every scan flop and on the test enable of every clock gate.
-Their lengths are 386 or 387 flops, and every chain shifts its data without
-inversion. The chip's test controller shifts at 100 MHz with the shift
-mode's budgets, and must change ``scan_en`` only between clock edges at least
-11 functional periods (9.77 ns) apart (Specification, section Test). The
-chains of a row are independent, so the controller can concatenate them or
-drive them in parallel.
+Their lengths are 386 or 387 flops. Every chain flop is an ``SDFHx1``, which
+has only a QN output and stores the inverse of its scan input, and the
+stitching joins each QN to the next flop's scan input, and the last QN to
+``scan_out[i]``, through buffers alone. Each flop therefore inverts: a chain
+of even length shifts out ``scan_in[i]`` as it entered, and a chain of odd
+length shifts out its inverse. The chains of each part, traced from their
+ports (runs, "Release 1.5", section Scan chain polarity), are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 38 22
+
+   * - part
+     - lengths of chains 0 to 7
+     - chains that invert
+   * - 1.125 GHz part, metal revision 1
+     - 386 386 386 387 386 386 386 386
+     - 3
+   * - 1.125 GHz part, metal revision 2
+     - 386 386 386 387 387 386 386 386
+     - 3 and 4
+   * - speed grade 1250
+     - 386 387 386 386 386 387 386 386
+     - 1 and 5
+   * - compact part, release 1.5
+     - 387 387 387 387 386 387 387 387
+     - all but 4
+
+The chip's test controller shifts at 100 MHz with the shift mode's budgets,
+and must change ``scan_en`` only between clock edges at least 11 functional
+periods (9.77 ns) apart (Specification, section Test). The chains of a row
+are independent, so the controller can concatenate them or drive them in
+parallel. It allows for the inversion of each chain of odd length, both in
+the data that it expects at that chain's ``scan_out`` and in the data that a
+concatenation passes from that chain to the next.
 
 ``scan_en`` drives a buffer tree of three levels that the flow plans from
 the 3,096 enable pins (3,089 scan flops and 7 clock gates): a root buffer
@@ -357,9 +386,18 @@ the bit to one of them.
 ``STATUS[6]`` is set when a valid north word carries a sample that
 saturation forced, and any write to ``STATUS`` clears it (Interface, section
 Registers). Firmware that calibrates from captured frames clears the flag,
-captures, and reads ``STATUS`` after the capture is done. A set flag means
-that at least one sample of that interval clipped. Firmware must not rely on
-the flag in a chip that reads a revision below 2.
+captures, and sends the ``STATUS`` read at least ``11 + SKEW`` cycles after
+a ``CAPTURE`` read of the same instance that returned done (``SKEW`` the
+larger of ``SKEW0`` and ``SKEW1``). The flag is set at the edge that
+registers a sample's result, ``12 + SKEWp`` cycles after the sample
+(Interface, section Output timing and latency). With capture word 0 sampled
+at edge ``m``, ``CAPTURE`` reads done from cycle ``m+512`` (Interface,
+section Capture), but the last captured word, sampled at edge ``m+511``,
+reaches the flag only at edge ``m+523+SKEW``. A set flag means that at least
+one result registered between the clear and the read clipped. That includes
+the results of samples from before the frame, which are still in the
+pipeline when the flag is cleared or the capture starts. Firmware must not
+rely on the flag in a chip that reads a revision below 2.
 
 The base layers hold spare cells for later fixes (Specification, section
 Spare cells). There are 52 groups of 16 cells, 832 spares in all, which is
@@ -377,7 +415,10 @@ register and its next state stand between them at the north edge (group
 49), ``band_valid`` is buffered beside its register (group 32), and the
 decode of a write to ``STATUS``, the change of ``write_allowed`` and the
 read data bit stand in the ring (groups 19, 23, 24 and 29). The flag's
-register joins a scan chain by metal. The spares left after revision 2 are:
+register joins scan chain 4 by metal, which lengthens that chain from 386 to
+387 flops and so makes it invert (section Reset and scan): chain 4 shifts out
+``scan_in[4]`` unchanged in revision 1 and inverted in revision 2. The spares
+left after revision 2 are:
 
 .. list-table::
    :header-rows: 1
@@ -965,4 +1006,6 @@ The chip's clock tree should allow for the later insertion: the mean
 arrival at the flops is 36 ps later at SS than in release 1.4, and the
 Liberty arcs of release 1.5 carry it. The part keeps eight scan chains of
 386 or 387 flops, stitched again by location on the new placement, so the
-order of the flops along each chain differs from release 1.4's.
+order of the flops along each chain differs from release 1.4's, and so do
+the lengths: seven chains have 387 flops and invert, where release 1.4 had
+two, chains 1 and 5 (section Reset and scan).

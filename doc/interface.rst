@@ -360,13 +360,13 @@ own gradient register of tap ``r``, hop 1 and valid 1. It ignores its west
 gradient inputs. Every other instance registers the word from its west inputs
 at every edge, adding the value of its own gradient register for the tap
 that the word names (held in the cycle before the edge) and incrementing the
-hop count. The output word is on the east outputs in the cycle after the edge.
-The sum is 16 bits and wraps, which a row of 32 never reaches. A word whose
-valid bit is 0 stays invalid, and its other fields are unspecified. The sum of
-a word whose tap index is above ``2*TAPS-2`` is unspecified. The west end
-reads its gradient registers and the rotation counter as held in the cycle
-before the edge, as the other instances do. The path
-from the west pins through the gradient select and the adder to the register
+hop count modulo 32. The output word is on the east outputs in the cycle
+after the edge. The sum is 16 bits and wraps, which a row of 32 never
+reaches. A word whose valid bit is 0 stays invalid, and its other fields are
+unspecified. The sum of a word whose tap index is above ``2*TAPS-2`` is
+unspecified. The west end reads its gradient registers and the rotation
+counter as held in the cycle before the edge, as the other instances do. The
+path from the west pins through the gradient select and the adder to the register
 is one cycle by architecture.
 
 Instance ``k`` therefore receives hop ``k``. Each instance other than the west
@@ -456,7 +456,7 @@ instance holds one pending broadcast write. A broadcast write whose data flit
 is registered at an edge ``D'`` is not performed when another broadcast write
 is pending in cycle ``D'``. Every instance of a row ends a pending write at
 the same edge, so the data flits of two broadcast writes must enter the west
-end at least ``C + 2`` cycles apart, or the second is performed only in some
+end at least ``C + 1`` cycles apart, or the second is performed only in some
 instances. Broadcast reads are forwarded and not performed.
 
 Registers
@@ -489,9 +489,10 @@ Registers
        ``[2]`` done
    * - ``0x024``
      - ``STATUS``
-     - read only: ``[4:0]`` learned index (0 while unknown), ``[5]`` index
-       known, ``[6]`` saturated (metal revision 2 on), ``[11:8]`` ``TAPS``,
-       ``[15:12]`` metal revision; a write clears ``[6]``
+     - read only: ``[4:0]`` index (0 at the west end, and 0 while unknown),
+       ``[5]`` index known (1 at the west end), ``[6]`` saturated (metal
+       revision 2 on), ``[11:8]`` ``TAPS``, ``[15:12]`` metal revision; a
+       write clears ``[6]``
    * - ``0x025``
      - ``STEP``
      - ``[1:0]`` adaptation step, ``1 << STEP`` LSB per update

@@ -401,9 +401,8 @@ records are in `runs/`.
   adaptation; the test's correlation check looks at lag 0 only. For a row of
   32 it is estimated at about -25 dB and was not measured.
 - Tests run at `TAPS` 7 only.
-- A chain word with a tap index above `2*TAPS-2`, the west total source in the
-  cycle in which `MODE.east_end` changes, and capture data that no completed
-  capture wrote are unspecified, and the bench does not check them.
+- A chain word with a tap index above `2*TAPS-2` and capture data that no
+  completed capture wrote are unspecified, and the bench does not check them.
 - Macro timing rests on the kit's typical-only view with a 10% derate, so
   every slack that involves a macro is an estimate.
 - The flow times `scan_en` with a multicycle of 11 functional periods. It
