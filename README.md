@@ -354,7 +354,12 @@ On a clean clone of `3c327e0` with an empty HOME and nothing else running,
 estimate and negative test) took 130 s. On a clean clone of `c6d3156` it
 passed 17 of 17 in 905 s beside the second release build, and on
 `b72ad86` in 2,221 s beside the first. At release 1.4, on a quiet machine,
-`.ci/run` passed 15 of 15 in 697 s.
+`.ci/run` passed 15 of 15 in 697 s. On 2026-12-26, on a clean clone of
+`576c633` (documents changed since `3c327e0`) with an empty HOME and nothing
+else running, it passed 17 of 17 in 1,104 s, with the base lane setting the
+time (flow 763 s, scan 272 s) and the compact lane's flow at 656 s; every
+flow step took longer than at `3c327e0`, and the compact clock-tree stage
+of that day's full build took 1,999 s against the release build's 1,594 s.
 
 | target | does |
 |---|---|
