@@ -100,20 +100,25 @@ final: $(GDS_STAMP)
 gds: $(GDS_STAMP)
 
 # run-time copies: unzipped cell libraries, and the macros' typical view under one
-# library name for each corner
+# library name for each corner. Each make that needs them may unpack them, the sub-makes of the
+# grade and the compact part too: every file is written in a folder of this recipe's own and
+# renamed into place, so that makes running at once never write into one file.
 $(KIT_STAMP):
 	mkdir -p $(KIT)/lib
+	unpack=$$(mktemp -d $(KIT)/unpack.XXXXXX); \
 	for file in $(PLATFORM_LIB)/asap7sc7p5t_*_{L,SL,R}VT_{SS,TT,FF}_nldm_2*.lib*; do \
 	    case $$file in \
-	        *.gz) zcat $$file > $(KIT)/lib/$$(basename $$file .gz) ;; \
-	        *) cp $$file $(KIT)/lib/ ;; \
+	        *.gz) zcat $$file > $$unpack/$$(basename $$file .gz) ;; \
+	        *) cp $$file $$unpack/ ;; \
 	    esac; \
-	done
+	done; \
 	for cell in fakeram7_256x32 fakeregfile_64x64; do \
 	    for corner in slow typical fast; do \
-	        sed "1s/^library($$cell)/library($${cell}_$$corner)/" $(PLATFORM_LIB)/$$cell.lib > $(KIT)/lib/$${cell}_$$corner.lib; \
+	        sed "1s/^library($$cell)/library($${cell}_$$corner)/" $(PLATFORM_LIB)/$$cell.lib > $$unpack/$${cell}_$$corner.lib; \
 	    done; \
-	done
+	done; \
+	mv -f $$unpack/* $(KIT)/lib/; \
+	rmdir $$unpack
 	touch $@
 
 $(SYNTH_STAMP): | $(KIT_STAMP)
@@ -165,14 +170,14 @@ $(GDS_STAMP): | $(FINAL_STAMP)
 
 # speed grade 1250, from synthesis to GDS in its own folder
 .PHONY: grade
-grade: eco2-source
+grade: eco2-source kit
 	$(MAKE) GRADE=1250 gds
 
 # the compact part, from synthesis to GDS in its own folder
 .PHONY: compact compact-place
-compact: compact-source
+compact: compact-source kit
 	$(MAKE) OUTLINE=compact gds
-compact-place: compact-source
+compact-place: compact-source kit
 	$(MAKE) OUTLINE=compact place
 
 # sign-off of both metal revisions of the 1.125 GHz part, of speed grade 1250 and of the compact

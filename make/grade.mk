@@ -20,7 +20,7 @@ build/grade_1250/design.json: build/eco2/source/patched.stamp design.json script
 
 # the grade's flow through placement, for CI and the early sign-off
 .PHONY: grade-place
-grade-place: eco2-source
+grade-place: eco2-source kit
 	$(MAKE) GRADE=1250 place
 
 # layout picture of the grade's routed DEF for the README
