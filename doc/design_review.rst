@@ -805,7 +805,7 @@ changes of the part's flow, which its own section of the settings selects.
        (``power_swap_keep_ports``, ``d373e2d`` and ``a29d20f``; 1,270 cells
        on the release build).
      - the compact part's own row-timing check (-78.9 to +69.4 ps on the
-       release build)
+       release build, -79.3 to +70.0 ps on the build of ``20c70c3``)
    * - CP13
      - In the same build the clock gates became ``ICGx1_ASAP7_75t_R``, for
        which the own scan simulation has no model, so the scan check and
@@ -823,4 +823,4 @@ changes of the part's flow, which its own section of the settings selects.
        SS its LVT twin, whose layout is the same, and times again
        (``flow/power_swap_back.tcl``, ``9928b63``): 15 cells, +19.2 ps.
      - the compact part's sign-off ``slack`` (+19.2 ps on the release
-       build), ``drc`` and ``lvs``
+       build, +21.2 ps on the build of ``20c70c3``), ``drc`` and ``lvs``

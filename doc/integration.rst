@@ -900,9 +900,9 @@ Timing and power
 ~~~~~~~~~~~~~~~~
 
 Two abutted compact instances of release 1.5 on their Liberty views at
-888 ps (``make compact-check-row-timing``) tolerate 69.4 ps of neighbour
+888 ps (``make compact-check-row-timing``) tolerate 70.0 ps of neighbour
 skew with the eastern clock later than the western one, bound by eastbound
-hold at FF, and 78.9 ps with it earlier, bound by westbound hold at FF
+hold at FF, and 79.3 ps with it earlier, bound by westbound hold at FF
 (release 1.4: 60.5 and 89.7 ps). Every Liberty arc is within 1.2 ps of the
 part's own timing at the six points of section Model accuracy (worst
 ``north_sample[13]`` late at FF and twice the load, +1.18 ps). The power at
@@ -910,7 +910,8 @@ the bench's sustained workload is 45.2 mW at TT, of which 26.9 mW is logic
 and 18.2 mW the memories (release 1.4: 49.2 mW, as in the 1.125 GHz part),
 and the static drop from the supply pins is 1.00% on VDD and 1.14% on VSS
 (release 1.4: 1.00% and 0.95%). The figures come from sign-off and the own
-scripts in the release build of release 1.5 (runs, "Release 1.5").
+scripts in the build of ``20c70c3`` whose final DEF the compact Liberty
+views come from (runs, "Release 1.5", section Builds of 2026-12-27).
 
 Views of the compact part
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -970,7 +971,7 @@ What changed against release 1.4:
      - release 1.5
    * - base layers (every mask)
      - DEF MD5 ``c680e6bc4e53b449914050c25b028cef``
-     - new, DEF MD5 ``bb03ecae9da9119709b786f58c92df63``
+     - new, DEF MD5 ``298e2b98f3c624b61bfee1fcf13f0f20``
    * - RTL
      - metal revision 2's
      - metal revision 2's with the compact part's power patch: 33 more
@@ -984,19 +985,20 @@ What changed against release 1.4:
      - 1.00% / 1.14%
    * - setup at SS, hold at FF
      - +40.0 ps, +8.4 ps
-     - +19.2 ps, +6.2 ps
+     - +21.2 ps, +6.9 ps
    * - clock insertion at SS (mean over the flops), skew over the flops
      - 188.7 ps, 23.4 ps
-     - 224.6 ps, 32.3 ps
+     - 224.8 ps, 31.4 ps
    * - neighbour skew tolerated, eastern clock later / earlier
      - 60.5 ps / 89.7 ps
-     - 69.4 ps / 78.9 ps
+     - 70.0 ps / 79.3 ps
    * - cells
      - LVT and 672 SLVT
      - 31,230 RVT, 21,881 LVT, 576 SLVT; 5,503 XOR2xp5 and XNOR2xp5
    * - Liberty
      - revision 1.4
-     - revision 1.5, arcs within 1.18 ps of the part's timing
+     - revision 1.5 (the files of ``20c70c3``), arcs within 1.18 ps of the
+       part's timing
    * - LEF
      - the reference
      - unchanged: every pin equal in name, direction, layer, offset and

@@ -369,3 +369,43 @@ ideal.
      - 0
      - 53,687 (compact)
      - 10,946
+   * - Release 1.5, polarity build of 2026-12-26 in the repository: every part from an empty build folder
+     - ``0c107fd`` (flow and views of ``c6d3156``)
+     - the 1.125 GHz part, revisions 1 and 2 and the grade SIGNOFF PASS with the release's DEFs; compact part FAIL on ``rebuilt`` alone, final DEF ``298e2b98...`` instead of the release's ``bb03ecae...``
+     - -1.6 (compact, route), +21.2 (compact, final)
+     - 0
+     - +6.9 (compact)
+     - 0
+     - 0
+     - 53,687 (compact)
+     - 10,946
+   * - Builds of 2026-12-27, first: clean clone after the kit's recipe was made safe for parallel makes
+     - ``3e1b0d7``
+     - kit unpacked once; grade SIGNOFF PASS; compact final DEF ``298e2b98...``; the ECO stage of revision 1 killed for memory by a routing run beside the build, make status 2
+     - -1.6 (compact, route), +21.2 (compact, final)
+     - 0
+     - +6.9 (compact)
+     - 0
+     - 0
+     - 53,687 (compact)
+     - 10,946
+   * - Builds of 2026-12-27, compact global and detailed routing again from the first build's clock tree
+     - ``3e1b0d7``
+     - global route database differs in bytes, its DEF and guides identical; routed DEF identical to the build's
+     - -1.6 (route)
+     - -1.6 (route)
+     - +6.9 (route)
+     - 0
+     - 0 router violations
+     - 53,687
+     - 10,946
+   * - Builds of 2026-12-27, second: clean clone with the compact Liberty rebuilt from ``298e2b98...``
+     - ``20c70c3``
+     - all four configurations SIGNOFF PASS, ``rebuilt`` 0 entries differ for the compact part, every own script passing, make status 0 in 7,734 s; DEFs of the other parts identical to release 1.4; compact logic power 26.93 mW
+     - +21.2 (compact)
+     - 0
+     - +6.9 (compact)
+     - 0
+     - 0
+     - 53,687 (compact)
+     - 10,946

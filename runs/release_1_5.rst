@@ -306,3 +306,182 @@ scan check of this build gave:
 .. code-block:: text
 
    check_scan: pass (build/grade_1250/flow/6_final.v: 3090 scan flops, 7 clock gates, chains 386 387 386 386 386 387 386 386; 483 shift cycles simulated, 782 bits checked; scan_en changed twice, each between edges 10000 ps apart)
+
+Builds of 2026-12-27
+--------------------
+
+``make -j4 signoff`` could stop at its start on an empty build folder: the
+top make and the sub-makes of the grade and the compact part unpacked the
+kit's libraries into the same files at once (``Makefile:106``,
+``build/kit/kit.stamp``, ``cp: ... File exists``). From ``3e1b0d7`` the
+targets that start those sub-makes depend on ``kit``, so the top make
+unpacks the kit once before them, and the recipe writes each file in a
+folder of its own and renames it into ``build/kit/lib``. Four ``make kit``
+run at once on an empty folder all ended with status 0 and gave the 52 files
+of the old recipe with equal MD5s. Neither file is a stage input, so no
+stage hash changed.
+
+First build, ``3e1b0d7``
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -j4 signoff`` on a clean clone of ``3e1b0d7``, empty build folder,
+8 threads a session, 02:51 to 04:31 UTC. The kit was unpacked once and no
+make stopped there. The final DEFs of the base layers
+(``27e7ad29...``), the grade (``ef3c6bb5...``) and the compact part
+(``298e2b98f3c624b61bfee1fcf13f0f20``) were built, and the grade gave
+SIGNOFF PASS (30 passed). The ECO stage of metal revision 1 was killed by
+the kernel's out-of-memory killer at 03:49 with 16.9 GB resident: the
+detailed route of the experiment below ran beside the build, so three
+routing sessions of about 17 GB shared the machine's 47 GB. Make ended with
+status 2, and revisions 1 and 2 and the compact part were not signed off in
+this build.
+
+Repeat of the compact part's global and detailed routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The global route stage ran again with 8 threads in a folder of its own, from
+a copy of that build's ``6_cts.odb`` (451 s). Its stage report equals the
+build's; its database differs in content (50,437,480 against 50,437,408
+bytes), but the DEF and the route guides written from both are identical
+(DEF MD5 ``7094d28d...``), and so are the nets, instances, guides and
+preferred access points that an odb dump lists. Detailed routing from this
+second database (3,201 s, beside the build) gave the build's report (no
+violation, -1.6 ps at SS, +6.9 ps at FF) and a routed DEF identical to the
+build's (``bc3b5c66...``). So the bytes that differ do not reach the route,
+and the compact part's flow repeats itself on this machine.
+
+Two builds before 2026-12-26, the development build of ``c077459`` and the
+release build of ``c6d3156``, read -2.8 ps at SS after detailed routing and
++19.2 ps after the swap back (runs, "Power recovery of the compact part"),
+with equal stage reports up to global routing. Every build since reads
+-1.6 ps and +21.2 ps and gives the final DEF ``298e2b98...``: the build of
+2026-12-26, both builds of 2026-12-27 and the repeat above. The cause was
+not found; the base layers, both metal revisions and the grade rebuild with
+identical DEFs in all of them.
+
+Compact views
+~~~~~~~~~~~~~
+
+The compact Liberty committed at ``c6d3156`` came from ``bb03ecae...``,
+which no build on this machine repeats, so sign-off's ``rebuilt`` failed on
+every rebuild. ``make compact-views`` on the first build of ``3e1b0d7``
+(468 s) gave an equal LEF and Liberty files that differ in about 14,570
+lines at each corner; ``20c70c3`` commits these Liberty files. Their
+revision field stays 1.5.
+
+Second build, ``20c70c3``
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -j4 signoff SIGNOFF_ARGS=--record`` on a clean clone of ``20c70c3``,
+empty build folder, 8 threads a session, nothing else running, from 04:43
+UTC: it took 7,734 s and ended at 06:52
+with status 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS tonbridge_sbr_1250: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS tonbridge_sbr: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS tonbridge_sbr_revision_2: 30 passed; not applicable: antenna, levels, faults, record
+   SIGNOFF PASS tonbridge_sbr_compact: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   tonbridge_sbr: pass
+   tonbridge_sbr_revision_2: pass
+   tonbridge_sbr_1250: pass
+   tonbridge_sbr_compact: pass
+
+The kit was unpacked once. Every own script and negative test passed on
+revision 2, the grade and the compact part. Sign-off's ``rebuilt`` found 0
+entries that differ in each compact Liberty file and an equal LEF. The
+recorded figures of the 1.125 GHz part, revision 2 and the grade equal
+those already in ``runs/signoff.csv``; five rows of the compact part
+changed (setup and hold slack, power, logic power, wire length) and were
+copied from the clone unchanged.
+
+Stage times in seconds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (s)
+     - 1.125 GHz base layers
+     - speed grade 1250
+     - compact part
+   * - synthesis
+     - 34
+     - 33
+     - 32
+   * - placement
+     - 311
+     - 319
+     - 278
+   * - clock tree
+     - 94
+     - 124
+     - 2,055
+   * - global route
+     - 373
+     - 443
+     - 374
+   * - detailed route
+     - 1,771
+     - 1,717
+     - 3,282
+   * - final
+     - 16
+     - 13
+     - 81
+
+The ECO stage of metal revision 1 took 1,965 s and that of revision 2
+544 s. Peak memory (``reports/*_time.txt``): detailed routing 16.3 GB
+(base), 16.3 GB (grade) and 17.5 GB (compact), the ECO stage of revision 1
+17.3 GB. The base layers' and the grade's detailed routes ran together, and
+the compact part's detailed route beside the ECO stage of revision 1, so at
+most two such sessions ran at once.
+
+The MD5 of each part's final DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - MD5 of the final DEF
+   * - base layers (``build/flow/6_final.def``)
+     - ``27e7ad2976fdc771c8b771fdb9fd3154``, as release 1.4
+   * - metal revision 1 (``build/eco/6_final.def``)
+     - ``66021e2696de0a761f7aaffa8c7a57b5``, as release 1.4
+   * - metal revision 2 (``build/eco2/6_final.def``)
+     - ``bda5a0c40c654e111731d8872bbac956``, as release 1.4
+   * - speed grade 1250 (``build/grade_1250/flow/6_final.def``)
+     - ``ef3c6bb5410f1335614c8a2775befc7f``, as release 1.4
+   * - compact part (``build/compact/flow/6_final.def``)
+     - ``298e2b98f3c624b61bfee1fcf13f0f20``, as on 2026-12-26
+
+Sign-off's figures of the compact part
+(``build/signoff/tonbridge_sbr_compact/report.json``): setup slack +21.2 ps
+at SS (func) and +4,015.8 ps (shift), hold slack +6.9 ps at FF, +16.3 ps at
+TT and +27.3 ps at SS, clock pin slew 36.7 ps at TT, ``power_mw`` 45.183,
+``macro_power_mw`` 18.249, ``logic_power_mw`` 26.934 (combinational 18.82,
+sequential 5.97, clock 2.15 mW), wire length 233,062 um, static drop 0.999%
+on VDD and 1.140% on VSS. The sums of ``power/instances.tsv`` without the
+four macros: internal 11.94, switching 14.95, leakage 0.04 mW.
+
+The own scripts on the compact part:
+
+.. code-block:: text
+
+   check_slvt: pass (6_final.odb: 53687 cells (SL 576, L 21881, R 31230), SLVT 1.1%, utilization 68.2% (cells, taps and macros over the core))
+   check_spares: pass (6_final.odb: 50 groups, 800 spare cells (1.49% of 53687 placed cells), 100 tie cells, 4 metal revision pairs; farthest of 3135 registers 12.31 um (Manhattan, to the group's box) from group 32 (lower_digits\[26\]$_DFF_P_))
+   check_clock func slow: pass (extracted; 3145 flops, 6 macros; insertion 282.5 ps, arrival 210.5 to 263.7 ps, skew 53.2 ps (flops alone 31.4 ps), mean 224.8 ps; 331 port registers, worst 17.0 ps from the mean; 3948 tree pins, worst slew 90.2 ps, no clock-path slew limit in the SDC)
+   check_clock func fast: pass (extracted; 3145 flops, 6 macros; insertion 173.6 ps, arrival 129.1 to 162.7 ps, skew 33.6 ps (flops alone 23.4 ps), mean 139.9 ps; 331 port registers, worst 11.1 ps from the mean; 3948 tree pins, worst slew 55.6 ps, no clock-path slew limit in the SDC)
+   check_scan: pass (build/compact/flow/6_final.v: 3095 scan flops, 40 clock gates, chains 387 387 387 387 386 387 387 387; 483 shift cycles simulated, 777 bits checked; scan_en changed twice, each between edges 10000 ps apart)
+   check_pin_match: pass (453 LEF pins against 453 ports, 179 west and east pairs, pin order against tonbridge_sbr of views/tonbridge_sbr.lef on 179 west, 179 east, 52 south, 41 north pins)
+   check_pin_match: pass (453 LEF pins against 453 ports, 179 west and east pairs, 453 LEF pins against 453 of views/reference/tonbridge_sbr_compact_1_4.lef)
+   check_model_accuracy: PASS (every arc within 10.0 ps)
+   skew at which the row passes, B's clock against A's: -79.3 to +70.0 ps
+   check_row_timing: PASS
+
+The worst Liberty arc is ``north_sample[13]`` late at FF and twice the
+load, +1.18 ps. In the row of two at 888 ps, eastbound setup at SS has
++98.4 ps at zero skew and westbound setup +82.0 ps; the skew window is
+bound by eastbound hold (70.0 ps) and westbound hold (79.3 ps) at FF. The cell
+counts, the chains and the spare distances equal the release build's.
+

@@ -34,14 +34,14 @@ tonbridge_sbr_compact,core_area_um2,10906.1
 tonbridge_sbr_compact,die_area_um2,10946.1
 tonbridge_sbr_compact,excepted_endpoints,0
 tonbridge_sbr_compact,exceptions,1
-tonbridge_sbr_compact,hold_slack_ns,0.006155
-tonbridge_sbr_compact,logic_power_mw,26.9306
+tonbridge_sbr_compact,hold_slack_ns,0.006865
+tonbridge_sbr_compact,logic_power_mw,26.934
 tonbridge_sbr_compact,period_ns,0.888
-tonbridge_sbr_compact,power_mw,45.1794
-tonbridge_sbr_compact,setup_slack_ns,0.019155
+tonbridge_sbr_compact,power_mw,45.1829
+tonbridge_sbr_compact,setup_slack_ns,0.021183
 tonbridge_sbr_compact,synth_cells,49719
 tonbridge_sbr_compact,timed_endpoints,16331
-tonbridge_sbr_compact,wire_length_um,233079
+tonbridge_sbr_compact,wire_length_um,233062
 tonbridge_sbr_revision_2,bench_latency_cycles,12
 tonbridge_sbr_revision_2,bench_output_samples_per_cycle,4
 tonbridge_sbr_revision_2,cell_area_um2,6382.96

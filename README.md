@@ -34,46 +34,42 @@ revision 2, the 12-cycle latency, 888 ps, the outline, the four macros, the
 spare grid and every pin of release 1.4's compact LEF unchanged. Logic power
 is sign-off's `power_mw` without `macro_power_mw`, and the goal is at most
 27.8 mW (`logic_power_mw` in `signoff/tonbridge_sbr_compact.limits.toml`),
-10% below release 1.4's 30.96 mW. Release 1.5 is the flow and views of
-`c6d3156`; the commits after it (from `3c327e0`) change documents and the
-recorded figures only.
+10% below release 1.4's 30.96 mW. Release 1.5 is the flow of `c6d3156`
+with the compact part's Liberty views of `20c70c3`; the other commits after
+`c6d3156` change documents, the recorded figures and the Makefile's recipe
+for the kit's run-time copies only.
 
-`make -j4 signoff SIGNOFF_ARGS=--record` on a clean clone of `c6d3156`
-built every part from an empty build folder in 6,243 s and gave SIGNOFF
-PASS for all four configurations: `signoff/tonbridge_sbr.toml` (revision 1,
-29 passed), `signoff/tonbridge_sbr_revision_2.toml` (30 passed),
-`signoff/tonbridge_sbr_1250.toml` (29 passed) and
+`make -j4 signoff SIGNOFF_ARGS=--record` on a clean clone of `20c70c3`
+built every part from an empty build folder in 7,734 s on 2026-12-27 and gave
+SIGNOFF PASS for all four configurations: `signoff/tonbridge_sbr.toml`
+(revision 1, 29 passed), `signoff/tonbridge_sbr_revision_2.toml`
+(30 passed), `signoff/tonbridge_sbr_1250.toml` (29 passed) and
 `signoff/tonbridge_sbr_compact.toml` (29 passed, goals 5 of 5 with
-`logic_power_mw` 26.93). Every own script and negative test passed on
-revision 2, the grade and the compact part, and make ended with status 0.
-The DEFs of the base layers, of both metal revisions and of the grade are
-identical to release 1.4's; the run record lists each part's MD5. `make
-compact` on a clean clone at release 1.4's commit `c6d6ad8` rebuilt that
-release's compact DEF identical (MD5 `c680e6bc4e53b449914050c25b028cef`).
-`signoff run signoff/tonbridge_sbr_compact.toml --release` on the same
-build gave SIGNOFF PASS (30 passed, record 17 of 17). The recorded figures
-are committed in `runs/signoff.csv`.
-Nothing stands in `signoff/pending`: the compact part's power goal is met.
+`logic_power_mw` 26.93, and no Liberty entry differing in `rebuilt`).
+Every own script and negative test passed on revision 2, the grade and the compact part, and make ended with status 0.
+The final DEFs of the base layers, of both metal revisions and of the grade
+are identical to release 1.4's, and the compact part's has the MD5
+`298e2b98f3c624b61bfee1fcf13f0f20`. The recorded figures are committed in
+`runs/signoff.csv`, and the record is in runs, "Release 1.5", section Builds
+of 2026-12-27. `make compact` on a clean clone at release 1.4's commit
+`c6d6ad8` rebuilt that release's compact DEF identical (MD5
+`c680e6bc4e53b449914050c25b028cef`). Nothing stands in `signoff/pending`.
 
-Open: the compact part of release 1.5 did not rebuild on 2026-12-26.
-`make kit && make -j4 signoff` at `0c107fd` (the flow and views of
-`c6d3156`) with an empty build folder gave the release's DEFs for the base
-layers, both metal revisions and the grade, and SIGNOFF PASS for their
-three configurations, but a different compact DEF (MD5
-`298e2b98f3c624b61bfee1fcf13f0f20`): its stage reports equal the release
-build's up to global routing and differ after detailed routing, and
-sign-off gave SIGNOFF FAIL for `tonbridge_sbr_compact` on `rebuilt` alone,
-because the Liberty views built from it differ from the committed ones
-(runs, "Release 1.5", section Scan chain polarity). Detailed routing run
-again from the same global route gave the same DEF, so the flow repeats
-itself on this machine; the cause of the difference was not found. The
-committed views and the figures above remain those of the release build.
+The compact Liberty views are built from that DEF, which each of the three
+builds of the compact part since 2026-12-26 gave (one on 2026-12-26, two on
+2026-12-27).
+The views committed at `c6d3156` came from the release build's DEF
+(`bb03ecae9da9119709b786f58c92df63`, +19.2 ps of setup and +6.2 ps of hold
+after the swap back), which no build here repeats, so a chip that took those
+should take the views of `20c70c3`; the LEF is the same. Why detailed
+routing of the compact part gave that other result on the machine of the
+release build was not found (Known weaknesses).
 
-| logic power at the workload, TT (mW) | release 1.4 (`c6d6ad8`) | release 1.5 (`c6d3156`) | change |
+| logic power at the workload, TT (mW) | release 1.4 (`c6d6ad8`) | release 1.5 (`20c70c3`) | change |
 |---|---|---|---|
 | combinational | 21.18 | 18.82 | -2.36 |
 | sequential | 6.80 | 5.97 | -0.83 |
-| clock | 2.99 | 2.14 | -0.85 |
+| clock | 2.99 | 2.15 | -0.84 |
 | internal | 15.21 | 11.94 | -3.27 |
 | switching | 15.69 | 14.95 | -0.74 |
 | leakage | 0.06 | 0.04 | -0.02 |
@@ -105,15 +101,15 @@ power-estimate`), within 0.02 mW of sign-off on release 1.4's routed part,
 judged each idea at the clock-tree stage. The record is in runs, "Power
 recovery of the compact part", and runs, "Release 1.5".
 
-| target | limit | compact part, release 1.5 (`c6d3156`) | compact part, release 1.4 (`c6d6ad8`) | source | state |
+| target | limit | compact part, release 1.5 (`20c70c3`) | compact part, release 1.4 (`c6d6ad8`) | source | state |
 |---|---|---|---|---|---|
 | logic power at the workload, TT | at most 27.8 mW | 26.93 mW | 30.96 mW | signoff goals | closed |
-| setup at SS, 5% OCV, 27 ps uncertainty | slack >= 0 at 888 ps (func), 10 ns (shift) | +19.2 ps, +4,013.7 ps | +40.0 ps, +4,029 ps | signoff slack | closed |
-| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +6.2 ps (FF), +15.5 ps (TT), +26.9 ps (SS) | +8.4 ps (FF) | signoff slack | closed |
-| clock insertion at SS | <= 350 ps | 281.9 ps with the macro pins, 224.6 ps mean | 219.2 ps, 188.7 ps | own clock script | closed |
-| clock skew at SS | <= 80 ps | 32.3 ps over the flops, 53.1 ps with the macro pins | 23.4 ps, 28.0 ps | own clock script | closed |
-| port registers from the mean arrival | within 30 ps at SS and FF | 17.3 ps (SS), 11.8 ps (FF) | 10.5 ps, 12.3 ps | own clock script | closed |
-| clock pin slew at TT | <= 60 ps | 36.8 ps | 29.6 ps | signoff clocks | closed |
+| setup at SS, 5% OCV, 27 ps uncertainty | slack >= 0 at 888 ps (func), 10 ns (shift) | +21.2 ps, +4,015.8 ps | +40.0 ps, +4,029 ps | signoff slack | closed |
+| hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +6.9 ps (FF), +16.3 ps (TT), +27.3 ps (SS) | +8.4 ps (FF) | signoff slack | closed |
+| clock insertion at SS | <= 350 ps | 282.5 ps with the macro pins, 224.8 ps mean | 219.2 ps, 188.7 ps | own clock script | closed |
+| clock skew at SS | <= 80 ps | 31.4 ps over the flops, 53.2 ps with the macro pins | 23.4 ps, 28.0 ps | own clock script | closed |
+| port registers from the mean arrival | within 30 ps at SS and FF | 17.0 ps (SS), 11.1 ps (FF) | 10.5 ps, 12.3 ps | own clock script | closed |
+| clock pin slew at TT | <= 60 ps | 36.7 ps | 29.6 ps | signoff clocks | closed |
 | outline | 73.98 x 147.96 um, at most 11,000 um2 | 10,946.1 um2 | the same | signoff goals | closed |
 | pins | every pin of release 1.4's compact LEF | 453 of 453 equal in name, direction, layer, offset and size | the reference | own pin-release script | closed |
 | placed cells | about 48,000 | 53,687 (49,719 synthesised); 5,503 xp (10.3%), 31,230 RVT, 576 SLVT (1.1%) | 53,869 (49,855); no xp or RVT, 672 SLVT (1.2%) | own SLVT script, signoff size | closed |
@@ -122,7 +118,7 @@ recovery of the compact part", and runs, "Release 1.5".
 | static IR drop, each rail | <= 2% | 1.00% VDD, 1.14% VSS | 1.00%, 0.95% | signoff ir | closed |
 | DRC, LVS, routing | no marker | 0 router violations, DRC and LVS pass | the same | signoff | closed |
 | Liberty at SS, TT, FF | each port arc within 10 ps at six points | every arc within 1.18 ps | within 1.22 ps | own model-accuracy script | closed |
-| neighbour clock skew of two abutted instances | at least 25 ps each way at 888 ps | -78.9 to +69.4 ps | -89.7 to +60.5 ps | own row-timing script | closed |
+| neighbour clock skew of two abutted instances | at least 25 ps each way at 888 ps | -79.3 to +70.0 ps | -89.7 to +60.5 ps | own row-timing script | closed |
 | scan | eight chains, every flop | 8 chains of 386 or 387, 3,095 flops, 40 clock gates | 8 chains of 386 or 387 | own scan script | closed |
 | no unknown control output after reset | Icarus, four-state | pass on the patched RTL | pass | own reset script | closed |
 | throughput, latency | 4 samples per cycle, <= 15 cycles | 4, 12 | 4, 12 | bench | closed |
@@ -383,7 +379,13 @@ of that day's full build took 1,999 s against the release build's 1,594 s.
 
 A whole `make -j3 signoff` took 98 minutes on 8 threads a session for release
 1.4, with the 1.125 GHz part, the grade and the compact part built side by
-side, 22 minutes of it in the ECO stage of revision 1.
+side, 22 minutes of it in the ECO stage of revision 1. `make -j4 signoff`
+from an empty build folder took 7,734 s at `20c70c3` (2026-12-27). It needs
+no `make kit` first: the kit's run-time copies are unpacked once by the
+top make, before the sub-makes of the grade and the compact part, and each
+file is renamed into place. Detailed routing and the ECO stage of revision 1
+hold up to 17.5 GB a session, and that build ran at most two at once in
+48 GB.
 
 Tools: the machine's `signoff` command, which is the project's sign-off (only
 SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD and OpenSTA,
@@ -497,15 +499,16 @@ records are in `runs/`.
 - XOR2xp5 and XNOR2xp5 are excluded from the other parts for pin access. In
   the compact part detailed routing and sign-off's DRC passed with them, but
   pin access was not studied apart from that.
-- The compact part's clock-tree stage took 1,594 s in the release build,
-  most of it in the swaps, against 72 s in release 1.4's.
+- The compact part's clock-tree stage took 1,594 s in the release build
+  and 2,055 s in the build of `20c70c3`, most of it in the swaps, against
+  72 s in release 1.4's.
 - Sign-off's equivalence check of the compact part leaves 143 of 9,881
   compare points (partial sums of the matrix FIR's multipliers) on 20,000
   random cycles rather than a proof, as for the other parts.
 - The compact part's drop on VSS rose from 0.95% to 1.14% while its power
   fell; where on the grid the worst point moved was not examined.
 - The compact part's clock skew including the macros' clock pins is
-  53.1 ps at SS (32.3 ps over the flops), against 28.0 ps in release 1.4,
+  53.2 ps at SS (31.4 ps over the flops), against 28.0 ps in release 1.4,
   within the 80 ps limit.
 - `make power-breakdown` was written for release 1.4's compact part and
   stops on release 1.5's, whose hold line has other register names; the
@@ -515,11 +518,18 @@ records are in `runs/`.
   own estimate only for the XOR2xp5 cells and the clock buffers. Sign-off
   measured the four ideas that the release applies together, so the share
   of the clock gates and of the RVT cells in the saving is not separated.
-- The compact part's detailed routing on 2026-12-26 did not repeat the
-  release build's (see Release 1.5 above), so a build of the release's
-  flow today fails sign-off's `rebuilt` check for that part.
-- `make -j4 signoff` on an empty build folder stopped at its start on
-  2026-12-26 (`cp: cannot create regular file ... File exists` in
-  `build/kit`): the top make and the sub-makes of the grade and the compact
-  part unpack the kit's libraries at once. `make kit` first avoids it, as
-  CI does; the Makefile was not changed.
+- Detailed routing of the compact part depends on the machine, for a
+  reason not found: the development build of `c077459` and the release
+  build of `c6d3156` read -2.8 ps of setup after it, and the release build
+  gave the final DEF `bb03ecae...`, while the three builds since 2026-12-26
+  read -1.6 ps and give `298e2b98...`, from stage reports equal up to
+  global routing. The
+  committed compact Liberty follows the later builds, so a build on a
+  machine that routes like the earlier one fails sign-off's `rebuilt` check
+  for that part. The other parts rebuild identical on both.
+- Each detailed-route session and the ECO stage of metal revision 1 holds
+  up to 17.5 GB. `make -j4 signoff` ran at most two of them at once in
+  48 GB, because the compact part's clock-tree stage (about 2,000 s) keeps
+  its detailed route after those of the base layers and the grade; nothing
+  in the Makefile bounds them, and a third session beside the build ran the
+  machine out of memory on 2026-12-27.
