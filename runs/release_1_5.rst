@@ -485,3 +485,14 @@ load, +1.18 ps. In the row of two at 888 ps, eastbound setup at SS has
 bound by eastbound hold (70.0 ps) and westbound hold (79.3 ps) at FF. The cell
 counts, the chains and the spare distances equal the release build's.
 
+
+``signoff run signoff/tonbridge_sbr_compact.toml --release --out
+build/signoff/release-compact -j 6`` on the same build, with the recorded
+figures in the clone's ``runs/signoff.csv``, 07:03 to 07:20 UTC:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS tonbridge_sbr_compact: 30 passed; not applicable: frozen, antenna, levels, faults

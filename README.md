@@ -58,6 +58,9 @@ of 2026-12-27. `make compact` on a clean clone at release 1.4's commit
 The compact Liberty views are built from that DEF, which each of the three
 builds of the compact part since 2026-12-26 gave (one on 2026-12-26, two on
 2026-12-27).
+`signoff run signoff/tonbridge_sbr_compact.toml --release` on the build of
+`20c70c3`, with the recorded figures in the clone's `runs/signoff.csv`,
+gave SIGNOFF PASS (30 passed; `rebuilt` 4 of 4, record 17 of 17).
 The views committed at `c6d3156` came from the release build's DEF
 (`bb03ecae9da9119709b786f58c92df63`, +19.2 ps of setup and +6.2 ps of hold
 after the swap back), which no build here repeats, so a chip that took those
@@ -356,6 +359,9 @@ else running, it passed 17 of 17 in 1,104 s, with the base lane setting the
 time (flow 763 s, scan 272 s) and the compact lane's flow at 656 s; every
 flow step took longer than at `3c327e0`, and the compact clock-tree stage
 of that day's full build took 1,999 s against the release build's 1,594 s.
+On a clean clone of `56b1c91` with an empty HOME it passed 17 of 17 in
+1,060 s on 2026-12-27, beside the compact part's `--release` sign-off run
+for its first 18 minutes (flow 782 s, scan 206 s, compact flow 693 s).
 
 | target | does |
 |---|---|
